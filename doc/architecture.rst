@@ -263,7 +263,7 @@ Clocks, resets and modes
      - ``pclk``
      - asserted asynchronously, released through a two-flop ``l1d_reset_sync``. The registers return to their defaults and the cache keeps running.
 
-Every other flop is reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The wide data registers (store-buffer and line-buffer data, the predictor table, data path registers) need no reset where their valid bits have one. Every ready output and credit return is gated by the reset synchronizer output of its domain, which asserts asynchronously, so no port completes a transfer while the logic behind it is in reset. On each credit link the sender starts with no credits and the receiver grants its initial credits once its own reset has ended. The L2's link logic is reset with the core domain. The effect of each reset alone is given in the Interface chapter, section Resets.
+Every other flop is reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The wide data registers (store-buffer and line-buffer data, data path registers) need no reset where their valid bits have one. The predictor table has no reset either. The tag sweep after reset clears two of its entries a cycle, so that the color sent to the macro addresses is never unknown. Every ready output and credit return is gated by the reset synchronizer output of its domain, which asserts asynchronously, so no port completes a transfer while the logic behind it is in reset. On each credit link the sender starts with no credits and the receiver grants its initial credits once its own reset has ended. The L2's link logic is reset with the core domain. The effect of each reset alone is given in the Interface chapter, section Resets.
 
 .. list-table::
    :header-rows: 1

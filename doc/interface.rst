@@ -218,7 +218,7 @@ The physical address is ``{tlb_ppn, ls_req_offset}``, 40 bits. Lines are 64 byte
 
 PA[13:12] is the page color. The cache predicts it from ``ls_req_pc`` and checks the prediction against ``tlb_ppn[1:0]``. The prediction is invisible at the ports except in the latency of a hit.
 
-The predictor holds 512 entries of a color and a hysteresis bit, indexed by ``ls_req_pc``. Its contents after reset are unspecified. Every access whose page number has been checked trains the entry that it read: a matching color sets the hysteresis bit, a different color clears a set hysteresis bit, and otherwise replaces the color. The training is written two cycles after the access's request handshake (three when the access was delayed), so the two requests that follow it may still read the old entry. A predicted color that differs from ``tlb_ppn[1:0]`` costs one cycle of replay.
+The predictor holds 512 entries of a color and a hysteresis bit, indexed by ``ls_req_pc``. The sweep after a core reset clears every entry to color 0 with the hysteresis bit clear. Every access whose page number has been checked trains the entry that it read: a matching color sets the hysteresis bit, a different color clears a set hysteresis bit, and otherwise replaces the color. The training is written two cycles after the access's request handshake (three when the access was delayed), so the two requests that follow it may still read the old entry. A predicted color that differs from ``tlb_ppn[1:0]`` costs one cycle of replay.
 
 Load-store requests
 -------------------

@@ -65,7 +65,7 @@ Every input port except ``ls_req_pc`` ends in a register with at most an enable 
    * - input
      - first register
    * - request fields
-     - the window entry at the tail, through its clock gate, enabled by the handshake
+     - the window entry at the tail, through its clock gate, enabled by the handshake, and for ``ls_req_offset[5]`` also the register of the half at the issue pointer
    * - ``ls_req_valid``, ``ls_resp_ready``
      - window and response-queue state, where the handshake selects among next values computed without it
    * - ``tlb_ppn``, ``tlb_fault``, ``tlb_valid``
@@ -326,7 +326,7 @@ Each of the ``STORE_BUFFER_ENTRIES`` entries holds a half-line address PA[39:5],
 
 A store that hits in S2 merges into the entry of its half-line, or else takes the lowest free entry, and sets dirty at the end of S2. In S3 the entry loads a write bus built once for all entries: the store's bytes over the half-line register of its own S2 read. Each byte of each entry has its own clock gate. An allocation opens all 32 gates, and a merge opens only the gates of the stored bytes, so an entry needs no data-input mux. The mask records the bytes that stores have written, and forwarding takes only those bytes from the entry.
 
-A drain writes one entry into its data macro in S1. The entry is chosen in the cycle before, from the entries that are dirty at the start of that cycle, less the entry that drains in it and any entry that the store in S2 matches. A chosen entry is therefore never merged in S3 in the drain cycle, so a drain always carries the merged bytes. Needed entries go first, then entries of the half that the window access leaves free, then the others, each in round-robin order. The choice is made for either half that the window access may read, and both results are held in registers. In the drain cycle the half of the window entry at the issue pointer (``access_half``) selects one, so that the slot logic only checks that the entry's half is free. An entry is needed when it is urgent or when it blocks the pending eviction read (below). A drained entry clears dirty and sets linger, stays matchable for the S2 match and the S3 forward of the next cycle, and is freed at the end of that cycle. A store that matches an entry in S2 merges into it even when the entry is draining in that cycle. The merge wins over the drain, so the entry stays dirty and drains again, and at most one entry ever holds a half-line.
+A drain writes one entry into its data macro in S1. The entry is chosen in the cycle before, from the entries that are dirty at the start of that cycle, less the entry that drains in it and any entry that the store in S2 matches. A chosen entry is therefore never merged in S3 in the drain cycle, so a drain always carries the merged bytes. Needed entries go first, then entries of the half that the window access leaves free, then the others, each in round-robin order. The choice is made for either half that the window access may read, and both results are held in registers. In the drain cycle the half of the window entry at the issue pointer (``access_half``) selects one, so that the slot logic only checks that the entry's half is free. That half is held in a register of its own, loaded in the cycle before with the half of the entry that will then be at the issue pointer, so the selection starts from a register. An entry is needed when it is urgent or when it blocks the pending eviction read (below). A drained entry clears dirty and sets linger, stays matchable for the S2 match and the S3 forward of the next cycle, and is freed at the end of that cycle. A store that matches an entry in S2 merges into it even when the entry is draining in that cycle. The merge wins over the drain, so the entry stays dirty and drains again, and at most one entry ever holds a half-line.
 
 ``drain_force`` asks the pipe for a slot without an owner when ``STORE_BUFFER_ENTRIES`` - 4 or more entries are in use and one is a drain candidate, or when a needed entry is a candidate. It is registered from the state at the start of the cycle, so a new entry counts one cycle later.
 
@@ -527,23 +527,27 @@ The two paths that set the clock are estimated as follows, at SS with the derate
    * - total against 1,078
      - 625
 
-The other long paths stay at or below the way-mux path, because their decisions are registered a cycle ahead. The owner side of the last address mux settles at about the time the replay select does, so both share the fan-out to the 12 macros, and neither can be made shorter without a stage.
+The other long paths are registered a cycle ahead wherever the rules allow it. The owner side of the last address mux settles at about the time the replay select does, so both share the fan-out to the 12 macros, and neither can be made shorter without a stage. Two paths have more logic than the way mux but run over shorter wires: the S2 classification, which reads the replacement state of the set through a 256-way mux before it chooses the victim, and the predictor read, which starts from ``ls_req_pc`` 445 ps into the cycle. The predictor read decodes the index in three groups of three bits and reads the 512 entries as an AND-OR, so that no index bit drives more than a few gates. The table gives the arrival of each path in the synthesized netlist, with ideal clocks and no wire load.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
    * - path
-     - ps (estimate)
-   * - S2 classification: tag compare, park, store-buffer and fill-buffer decisions, enables of the park-queue and allocation registers, replacement update into the group registers
-     - 600
-   * - slot choice from registers, owner address mux, replay mux, fan-out to 12 macros
-     - 490
-   * - registered drain pick and ``access_half``, 256-bit AND-OR of the entries, write-bus mux with registered selects, wire to the data macros
-     - 480
-   * - slot choice, drain half check, data macro address, ``ce`` and ``we``
-     - 520
+     - arrival, ps
+   * - predictor read from ``ls_req_pc`` into the window entry
+     - 900
+   * - S2 classification: tag compare, set-state read, victim choice, park, store-buffer and fill-buffer decisions, replacement update into the group registers
+     - 880
    * - ``tlb_valid`` at 500 ps, capture select, S2 page-number register
-     - 650
+     - 760
+   * - S2 way mux, tag macro to half-line register
+     - 710
+   * - slot choice from registers, owner address mux, replay mux, macro address
+     - 690
+   * - slot choice, drain half check, data macro ``ce`` and ``we``
+     - 640
+   * - registered drain pick and ``access_half``, 256-bit AND-OR of the entries, write-bus mux with registered selects
+     - 490
 
-These figures rest on the typical-only macro model and are estimates until placement.
+These figures rest on the typical-only macro model and leave out wire delay, so they are estimates until placement.

@@ -97,6 +97,8 @@ module l1d #(
   logic         train_valid;
   logic [8:0]   train_index;
   logic [1:0]   train_color;
+  logic         predictor_clear;
+  logic [7:0]   predictor_clear_pair;
 
   // macro pins
   logic [3:0]   tag_ce;
@@ -255,7 +257,9 @@ module l1d #(
     .read_color  (predicted_color),
     .train_valid (train_valid),
     .train_index (train_index),
-    .train_color (train_color)
+    .train_color (train_color),
+    .clear_valid (predictor_clear),
+    .clear_pair  (predictor_clear_pair)
   );
 
   // pipeline control
@@ -288,6 +292,8 @@ module l1d #(
     .train_valid       (train_valid),
     .train_index       (train_index),
     .train_color       (train_color),
+    .predictor_clear   (predictor_clear),
+    .predictor_clear_pair (predictor_clear_pair),
     .tag_ce            (tag_ce),
     .tag_we            (tag_we),
     .tag_addr          (tag_addr),

@@ -35,6 +35,8 @@ module l1d_pipe #(
   output logic         train_valid,
   output logic [8:0]   train_index,
   output logic [1:0]   train_color,
+  output logic         predictor_clear,
+  output logic [7:0]   predictor_clear_pair,
 
   // macro control, S1
   output logic [3:0]   tag_ce,
@@ -422,6 +424,10 @@ module l1d_pipe #(
   end
 
   assign link_start = phase == PHASE_LINK;
+
+  // the predictor is cleared two entries a cycle during the tag sweep
+  assign predictor_clear = phase == PHASE_SWEEP;
+  assign predictor_clear_pair = sweep_count;
   assign running = (phase == PHASE_RUN) & !bist_busy;
 
   always_ff @(posedge clk) begin
@@ -512,7 +518,6 @@ module l1d_pipe #(
   // an access that has been issued once issues again only with its own page number
   assign issue_ready = win_pending[win_issue] & (!win_tried[win_issue] | win_ppn_valid[win_issue]);
   assign issue_color = win_ppn_valid[win_issue] ? win_ppn[win_issue][1:0] : win_color[win_issue];
-  assign issue_half = win_offset[win_issue][5];
   // window state after this cycle's issue, drop and retirement
   always_comb begin
     win_valid_base = win_valid;
@@ -563,6 +568,16 @@ module l1d_pipe #(
 
   assign win_count = 2'(win_valid[0]) + 2'(win_valid[1]) + 2'(win_valid[2]);
   assign win_count_base = 2'(win_valid_base[0]) + 2'(win_valid_base[1]) + 2'(win_valid_base[2]);
+
+  // half of the entry at the issue pointer, registered because the drain choice and the slot logic
+  // need it early
+  always_ff @(posedge clk) begin
+    if (accept && win_tail == win_issue_next) begin
+      issue_half <= ls_req_offset[5];
+    end else begin
+      issue_half <= win_offset[win_issue_next][5];
+    end
+  end
 
   // the entry that S1 would take in the next cycle, without a request or page number of this one
   assign issue_next_ready = win_pending_base[win_issue_next] & (!win_tried_base[win_issue_next] | win_ppn_valid[win_issue_next]);
