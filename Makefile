@@ -6,7 +6,7 @@ SETTINGS := flow/settings.mk flow/settings.tcl
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: all libs synth floorplan pdn gplace place ci-flow check-floorplan early ci model bench clean
+.PHONY: all libs synth floorplan pdn gplace place cts grt route eco ci-flow check-floorplan early ci model bench clean signoff
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -18,6 +18,10 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 gplace: $(BUILD)/4_1_gplace.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_1_grt.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_2_eco.odb
 ci-flow: gplace
 
 $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
@@ -53,6 +57,25 @@ $(BUILD)/4_place.odb: $(BUILD)/4_1_gplace.odb $(SDC) flow/place.tcl flow/place_r
 	IN_DB=$(BUILD)/4_1_gplace.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
 
+LATE := flow/late.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS) $(SDC)
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(LATE)
+	mkdir -p $(LOGS) $(REPORTS)
+	IN_DB=$(BUILD)/4_place.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
+	IN_DB=$(BUILD)/5_cts.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/grt.tcl
+
+$(BUILD)/6_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
+	IN_DB=$(BUILD)/6_1_grt.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
+
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
+	IN_DB=$(BUILD)/6_route.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_2_eco.log flow/eco.tcl
+
 check-floorplan: $(BUILD)/4_1_gplace.odb
 	IN_DB=$(BUILD)/4_1_gplace.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 	bash scripts/expect_fail.sh $(LOGS) tests/cases/floorplan_turned_macro.tcl tests/cases/floorplan_wire_over_keepout.tcl
@@ -63,6 +86,11 @@ early: $(BUILD)/4_1_gplace.odb
 ci:
 	bash scripts/ci.sh
 
+# every stage to the GDS and the hand-off views, then the full sign-off;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+signoff: finish views macro-libs
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+
 model:
 	$(MAKE) -C model
 
@@ -72,3 +100,6 @@ bench:
 
 clean:
 	rm -rf $(BUILD)
+include flow/finish.mk
+include scripts/sim_checks.mk
+include scripts/metric_checks.mk

@@ -9,6 +9,11 @@ set density_file $reports_dir/4_place_density.txt
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# scan_en and test_mode are constant under the functional constraints, which
+# hides their nets from repair. They are freed here so that their fanout to
+# every scan flop and clock gate gets a buffer tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # repair at the slow corner
 step repair_design {
   estimate_parasitics -placement

@@ -22,8 +22,10 @@ check() {
   fi
 }
 
-# function checks run beside the flow
-signoff run signoff/l1d.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function \
+# function checks run beside the flow, with the macro views that the
+# configuration names
+make macro-libs > build/ci/macro-libs.log 2>&1 || { tail build/ci/macro-libs.log; exit 1; }
+signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function \
   > build/ci/function.log 2>&1 &
 function_pid=$!
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs each bad case of the floorplan check and passes only when every one fails it.
+# Runs each bad case of a check and passes only when every one fails it.
 set -u
 logs=$1
 shift
@@ -9,7 +9,7 @@ for case in "$@"; do
   name=$(basename "$case" .tcl)
   log=$logs/$name.log
   if IN_DB=$db openroad -exit -no_init -threads 1 "$case" > "$log" 2>&1; then
-    echo "bad case $name: the floorplan check passed, so it cannot see this fault"
+    echo "bad case $name: the check passed, so it cannot see this fault"
     status=1
   elif grep -q "^FAIL" "$log"; then
     echo "bad case $name: failed as intended ($(grep -m1 '^FAIL' "$log"))"

@@ -14,11 +14,15 @@ modes = ["func"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 
+# the kit's macro Liberty without its power tables, so that each macro counts
+# exactly the power that the limits state (make macro-libs)
 [[macro]]
 name = "fakeram7_256x256"
+lib = { slow = "build/l1d/lib/fakeram7_256x256_without_power.lib", typical = "build/l1d/lib/fakeram7_256x256_without_power.lib", fast = "build/l1d/lib/fakeram7_256x256_without_power.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { slow = "build/l1d/lib/fakeram7_256x32_without_power.lib", typical = "build/l1d/lib/fakeram7_256x32_without_power.lib", fast = "build/l1d/lib/fakeram7_256x32_without_power.lib" }
 
 [[mode]]
 name = "func"

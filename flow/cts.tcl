@@ -1,0 +1,283 @@
+source flow/late.tcl
+
+load_design
+set_late_parasitics
+
+set reports_dir $reports
+set step_times {}
+set block [ord::get_db_block]
+
+# macro clock pins
+# The tree builder would put the 12 macros on a tree of their own, clocked
+# well before the flops. They are taken off the clock for the build and hung
+# on the register tree afterwards, ahead of the flops that drive them.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    if {[[$iterm getNet] getName] ne "clk"} {
+      error "[$inst getName] is not clocked by clk"
+    }
+    $iterm disconnect
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != 12} {
+  error "[llength $macros] macros found, 12 expected"
+}
+
+# tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+step clock_tree_synthesis {
+  clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+}
+step tree_legalize {
+  detailed_placement
+}
+
+# branch balance
+# The tree builder balances the branches behind the clock gates only coarsely.
+# Each group of flops behind one clock gate whose mean arrival at the slow
+# corner lies more than 15 ps before the 75th percentile of the groups on clk
+# (ungated leaf nets included) gets delay buffers in front of the gate, about
+# 16 ps each. Delay in front of the ungated leaf buffers overshot by up to
+# 100 ps in a trial, so those are left as built.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc group_root {net} {
+  set leaf ""
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[$net getName] eq "clk" ? $leaf : ""}]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {$leaf eq ""} {
+      set leaf [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $leaf
+}
+
+set group_pins [dict create]
+set net_roots [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set clock_pin [$inst findITerm CLK]
+  if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $net_roots [$net getName]]} {
+    dict set net_roots [$net getName] [group_root $net]
+  }
+  set root [dict get $net_roots [$net getName]]
+  if {$root ne ""} {
+    dict lappend group_pins $root [$inst getName]/CLK
+  }
+}
+
+set group_means [dict create]
+dict for {root pins} $group_pins {
+  set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+  dict set group_means $root [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set sorted [lsort -real [dict values $group_means]]
+set balance_target [lindex $sorted [expr {int(0.75 * [llength $sorted])}]]
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+set balance_file $reports_dir/5_cts_balance.txt
+set channel [open $balance_file w]
+puts $channel [format "groups %d, target %.1f ps" [dict size $group_means] $balance_target]
+dict for {root mean} $group_means {
+  set stages [expr {int(round(($balance_target - $mean) / 16.0))}]
+  set inst [$root getInst]
+  if {$balance_target - $mean < 15 || $stages < 1
+      || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set location [$inst getLocation]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set source [$root getNet]
+    set name clkdelay_[incr delay_count]
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $root disconnect
+    $root connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+  }
+  puts $channel [format "%-60s %7.1f ps %d" [$inst getName]/[[$root getMTerm] getName] $mean $stages]
+}
+close $channel
+puts "delay buffers: $delay_count"
+step balance_legalize {
+  detailed_placement
+}
+
+# macro hookup
+# Each macro gets a clock buffer of its own beside its clock pin, fed from the
+# ungated tree net that brings its clock about 35 ps before the mean arrival at
+# the flops of its input cones, so that the macros' 50 ps hold needs few
+# buffers. Only nets within 100 um count, and one correction pass follows.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ungated tree nets, from the root through buffers only
+set tree_nets {}
+set frontier [list [$block findNet clk]]
+while {$frontier ne {}} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set output_net [$output getNet]
+      if {$output_net ne "NULL"} {
+        lappend tree_nets [list $output_net [$inst getName]/Y [$output getAvgXY]]
+        lappend next $output_net
+      }
+    }
+  }
+  set frontier $next
+}
+if {[llength $tree_nets] < 10} {
+  error "[llength $tree_nets] ungated tree nets found"
+}
+
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc nearest_tree_net {x y target} {
+  set best ""
+  set best_miss 1e9
+  foreach entry $::tree_nets {
+    lassign $entry net pin location
+    lassign $location found net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > [ord::microns_to_dbu 100]} {
+      continue
+    }
+    set miss [expr {abs($target - [clock_arrival $pin])}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best $entry
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated tree net within 100 um of ($x, $y)"
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffer_delay 15.0
+set hookups {}
+foreach inst $macros {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set arrivals {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_clock]} {
+      lappend arrivals [clock_arrival [get_full_name $pin]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "$name: no registers found in its input cones"
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 35}]
+
+  # buffer outside the macro edge that holds the clock pin
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set buffer_x [expr {[$box xMin] - [ord::microns_to_dbu 2]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + [ord::microns_to_dbu 1]}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lassign [nearest_tree_net $x $y [expr {$target - $buffer_delay}]] source
+  [$buffer findITerm A] connect $source
+  lappend hookups [list $name $buffer $target $x $y]
+}
+step hookup_legalize {
+  detailed_placement
+}
+
+# correction with each buffer's own delay
+estimate_parasitics -placement
+foreach hookup $hookups {
+  lassign $hookup name buffer target x y
+  set input [$buffer findITerm A]
+  set delay [expr {[clock_arrival $name/clk] - [clock_arrival [$buffer getName]/A]}]
+  lassign [nearest_tree_net $x $y [expr {$target - $delay}]] source
+  if {$source ne [$input getNet]} {
+    $input disconnect
+    $input connect $source
+  }
+}
+estimate_parasitics -placement
+
+set channel [open $reports_dir/5_cts_macro_clocks.txt w]
+puts $channel [format "%-24s %-36s %9s %9s %9s" macro source drivers_ps macro_ps ahead_ps]
+foreach hookup $hookups {
+  lassign $hookup name buffer target
+  set arrival [clock_arrival $name/clk]
+  puts $channel [format "%-24s %-36s %9.1f %9.1f %9.1f" $name \
+    [[[$buffer findITerm A] getNet] getName] [expr {$target + 35}] $arrival \
+    [expr {$target + 35 - $arrival}]]
+}
+close $channel
+
+# repair with the tree's latencies
+read_tree_constraints
+step repair_timing {
+  estimate_parasitics -placement
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 \
+    -max_buffer_percent 40
+}
+step detailed_placement {
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+}
+check_supply_pins
+write_db $out_db
+
+# reports
+report_stage 5_cts -placement
+write_report $reports_dir/5_cts_clock.txt {
+  report_clock_latency -include_internal_latency
+  report_clock_skew
+}
+save_layout_image $reports_dir/5_cts.png 1
+write_step_times $reports_dir/5_cts_times.txt

@@ -1,0 +1,64 @@
+source flow/late.tcl
+
+load_tree_design
+
+set reports_dir $reports
+set step_times {}
+
+# signals on M2 to M7, the clock from M4
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# the last line of the router's congestion table holds the total overflow
+proc total_overflow {text} {
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $text line overflow]} {
+    error "no congestion table in the global router's output"
+  }
+  return $overflow
+}
+
+step global_route {
+  utl::teeStringBegin
+  global_route -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $reports_dir/6_1_grt_congestion.rpt -verbose
+  set first_overflow [total_overflow [utl::teeStringEnd]]
+}
+
+# repair with global-route parasitics, the routes kept up to date
+step repair {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 \
+    -max_buffer_percent 40
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports_dir/6_1_grt_congestion_incremental.rpt
+  set final_overflow [total_overflow [utl::teeStringEnd]]
+}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# the kit has no antenna rules, so this finds nothing unless the rules appear
+step repair_antennas {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
+
+write_db $out_db
+
+# reports
+report_stage 6_1_grt -global_routing
+set channel [open $reports_dir/6_1_grt_overflow.txt w]
+puts $channel "overflow after global route: $first_overflow"
+puts $channel "overflow after repair: $final_overflow"
+close $channel
+save_layout_image $reports_dir/6_1_grt.png 1
+write_step_times $reports_dir/6_1_grt_times.txt
+
+# detailed routing starts only without overflow
+if {$final_overflow > 0} {
+  write_db [file rootname $out_db]_overflow.odb
+  error "global route leaves an overflow of $final_overflow"
+}

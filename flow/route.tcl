@@ -1,0 +1,26 @@
+source flow/late.tcl
+
+load_tree_design
+
+set reports_dir $reports
+set step_times {}
+
+# the router's result depends on its thread count, which is pinned here
+set_thread_count $route_thread_count
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+step detailed_route {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+}
+set violations [detailed_route_num_drvs]
+write_db $out_db
+
+# reports
+report_stage 6_route -extracted
+save_layout_image $reports_dir/6_route.png 0
+write_step_times $reports_dir/6_route_times.txt
+
+if {$violations > 0} {
+  error "detailed route leaves $violations violations"
+}

@@ -1,0 +1,23 @@
+source flow/settings.tcl
+
+# one corner in the session, or the fast model takes the slow clock-to-output
+set corner $::env(CORNER)
+set corners [list $corner]
+# keep the thread count given to openroad, which read_libraries would raise
+set thread_count [ord::thread_count]
+read_libraries
+read_db $in_db
+
+# parasitics
+set spef $::env(VIEWS)/${design}_$corner.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# timing model
+# the constraints are a copy without set_driving_cell, which would otherwise
+# add the port driver's delay to every arc of the model
+set ::clock_tree_built 1
+read_constraints
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS)/${design}_$corner.lib
