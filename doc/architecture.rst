@@ -284,6 +284,13 @@ Every other flop is reset synchronously, because the ASAP7 scan flops have no as
 
 Every clock domain crossing uses ``l1d_sync`` on single-bit signals, and multi-bit values are sampled only while a synchronized control says they are stable.
 
+Clock trees
+~~~~~~~~~~~
+
+``clk`` and ``pclk`` each get a buffered tree from their port, built of LVT buffers (BUFx4 to BUFx16f) and estimated with M5 wire resistance, because the tree is routed on M4 to M7. The 567 clock gates are sinks of the ``clk`` tree, and each gate drives a tree of its own. The tree builder balances the trees behind the gates only coarsely, so a script then measures the mean arrival of the flops behind each gate at SS and puts delay buffers (BUFx2, about 16 ps each) in front of every gate whose flops arrive more than 15 ps before the 75th percentile of all flop groups.
+
+The macros are taken off the clock while the tree is built, because the tree builder would give them a tree of their own. Each macro then gets its own BUFx4 beside its clock pin, fed from the ungated tree net whose arrival puts the macro about 35 ps ahead of the mean arrival at the flops of its input cone, so that the macros' 50 ps hold needs few buffers. The constraints are read again once the tree is built, so that port delays count from the tree's mean arrival, and timing is repaired with ``scan_en`` and ``test_mode`` free, so that hold repair also covers the shift paths. The figures of each run are in the run records.
+
 Timing budgets
 --------------
 

@@ -124,19 +124,18 @@ Hand-off views
      - ``l1d.lef``
      - abstract with the signal pins, obstructions on M1 to M7 and the supply on M9
    * - Liberty
-     - ``l1d_SS.lib``, ``l1d_FF.lib``, ``l1d_TT.lib``
-     - timing model per corner (SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.7 V 25 C)
+     - ``l1d_SS.lib``, ``l1d_FF.lib``
+     - timing model per corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
    * - netlist
      - ``l1d.v``
-     - final netlist after routing and ECOs
+     - final netlist after routing and ECOs, without taps and fill
    * - SPEF
-     - ``l1d.spef``
-     - parasitics of the final layout, one file because the kit has one set of extraction rules
+     - ``l1d_SS.spef``, ``l1d_FF.spef``
+     - parasitics of the final layout, equal at both corners because the kit has one set of extraction rules
    * - SDC
      - ``l1d_func.sdc``, ``l1d_shift.sdc``
-     - the block's constraints by mode
-   * - IR map
-     - ``l1d_ir_VDD.csv``, ``l1d_ir_VSS.csv`` and the activity of the ``+test=virus`` run
-     - static drop per point at the virus power
+     - the block's constraints by mode, written by the timer from the final layout, with the port delays anchored to the final tree
 
-Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on ``clk``. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The macro arcs in every corner come from the kit's single typical view with a 10% derate, so the timing model is an estimate at the macros. The chip is timed against these models, which leave out the paths inside the block, so a flat run with the netlist and SPEF is the check of the block in its chip.
+The IR map and the activity of the ``+test=virus`` run are not views. They are written by the sign-off run into ``build/signoff/l1d/`` (folders ``ir`` and ``power``), and the run records in ``runs/`` carry a picture and a summary of each.
+
+Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on the inputs. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The macro arcs in every corner come from the kit's single typical view with a 10% derate, so the timing model is an estimate at the macros. The chip is timed against these models, which leave out the paths inside the block, so a flat run with the netlist and SPEF is the check of the block in its chip.

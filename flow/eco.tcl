@@ -48,9 +48,11 @@ foreach inst [$block getInsts] {
 
 # repair round
 # The router keeps every wire it can. Nets of new, resized or moved cells lose
-# their wires and are routed again.
+# their wires and are routed again. The resizer works on placement estimates,
+# so the slack after the round is read from a fresh extraction.
 step repair {
   global_route -start_incremental
+  estimate_parasitics -placement
   repair_timing -setup -hold -setup_margin 2 -hold_margin 5 -repair_tns 100 \
     -max_buffer_percent 10
   detailed_placement
@@ -77,7 +79,7 @@ global_connect
 check_supply_pins
 
 step detailed_route {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $reports_dir/6_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 set violations [detailed_route_num_drvs]

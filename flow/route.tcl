@@ -10,7 +10,7 @@ set_thread_count $route_thread_count
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 step detailed_route {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
 }
 set violations [detailed_route_num_drvs]

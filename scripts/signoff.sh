@@ -41,6 +41,10 @@ own() {
   echo "$verdict ($((SECONDS - start)) s)" | tee -a "$summary"
 }
 
+# the signoff command, every group, both modes and corners, beside the own checks
+signoff run signoff/l1d.toml -j 6 "$@" > build/signoff/l1d.log 2>&1 &
+signoff_pid=$!
+
 # own checks
 own scan_shift make scan-shift
 own xprop make xprop
@@ -51,8 +55,7 @@ own skew make check-skew METRICS_SPEF=build/l1d/views/l1d_SS.spef
 own floorplan make check-floorplan
 own liberty_strip make check-liberty-strip
 
-# the signoff command, every group, both modes and corners
-signoff run signoff/l1d.toml -j 8 "$@" > build/signoff/l1d.log 2>&1
+wait $signoff_pid
 signoff_status=$?
 grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff/l1d.log | tee -a "$summary"
 verdict=$(grep -E "^SIGNOFF" build/signoff/l1d.log | tail -n 1)
