@@ -563,7 +563,7 @@ Targets
      - measured (estimates where they rest on placement)
    * - core clock at SS, 0.63 V, 100 C
      - 900 MHz (1.111 ns)
-     - +2.4 ps worst setup slack after placement (run 03)
+     - +4.6 ps worst setup slack after placement, -90.3 ps after global route on clock-gate enables (run 04)
    * - APB clock, asynchronous
      - 100 MHz
      - not yet run
@@ -572,22 +572,22 @@ Targets
      - not yet run
    * - setup and hold in both modes at SS and FF
      - no negative slack
-     - not yet run (no clock tree or routing)
+     - after global route -3.2 ps hold at SS and -33.0 ps at FF (run 04); routed timing not yet run
    * - setup and hold uncertainty
      - 33 ps and 8 ps
      - not yet run
    * - core-domain skew
      - at most 80 ps
-     - not yet run
+     - 129.5 ps at SS and 66.9 ps at FF after global route (run 04)
    * - input and output delays
      - ``ls_*`` 445 ps, ``tlb_*`` inputs 500 ps, ``l2_*`` 610 ps, ``apb_*`` 4 ns
      - not yet run
    * - SLVT cells
      - at most 32% of cells
-     - 0.1% after placement repair (run 03)
+     - 0.45% after global route (run 04)
    * - outline
      - 5:4 at 53% utilization
-     - 53.4% on 280 x 224 um (run 03)
+     - 53.6% after placement and 57.1% after global route on 280 x 224 um (run 04)
    * - keep-out
      - 20 x 20 um at (W/3, H/2), no cells, no M1 to M7
      - no cell or M1 to M7 shape inside (run 03, floorplan check)
@@ -611,7 +611,7 @@ Targets
      - 21,451 cycles (bench)
    * - placed cells
      - about 49,000, store buffer 8 to 18 entries
-     - 49,209 with 8 entries (run 03)
+     - 49,190 after placement and 69,066 after global route with 8 entries, of which 9,078 are hold buffers (run 04)
    * - BIST on the final netlist
      - passes in simulation
      - not yet run

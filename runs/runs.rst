@@ -46,3 +46,13 @@ Every run of the flow that decided something, newest last. Slack is at SS with p
      - not run
      - 8,336
      - 03-place-8-retimed.rst
+   * - 04
+     - 8 entries, predictor cleared by the sweep, 48,791 cells
+     - global route (detailed route not completed)
+     - -90.3 (global route)
+     - -6,487
+     - -33.0 at FF
+     - 0
+     - not run
+     - 10,385
+     - 04-first-pass.rst

@@ -2,56 +2,67 @@
 
 Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache of one application core, hardened flat in ASAP7 as the block `l1d` at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It takes one load or store per cycle from the load-store unit, predicts the two page-color bits of the set index from the PC so that its 12 SRAM macros are read while the TLB translates, and replays an access once when the prediction was wrong. Misses, writebacks and invalidates go to the L2 over credit-based links, and an APB port starts the March C- BIST of all 12 macros.
 
-![placed l1d, 280 x 224 um](runs/03-place-8-retimed/layout.png)
+![l1d after global route, 280 x 224 um](runs/04-first-pass/layout.png)
 
-The block is at the trial-netlist stage: the RTL is complete at full size, and the 8-entry design is placed with scan chains and meets setup at SS after placement. It has no clock tree, routing or GDS yet and is **not signed off**.
+The block is in its first pass through the clock tree and routing: the RTL is complete at full size, and the 8-entry design has scan chains, clock trees and a global route without overflow. Setup misses by 90 ps at SS on clock-gate enables after global route, and hold and core-domain skew are not met. Detailed routing, the ECO stage, GDS and the full sign-off have not completed, and the block is **not signed off**.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 1.111 ns, after placement | WNS at least -0.056 ns while placed | +0.0024 ns (predictor read) | run 03 |
-| setup and hold at both corners, routed | no negative slack | not run | |
+| setup at SS, 1.111 ns | no negative slack | +4.6 ps after placement, +0.5 ps after the tree, -90.3 ps after global route (clock-gate enables) | run 04 |
+| hold at SS and FF | no negative slack | -3.2 and -33.0 ps after global route, with 9,078 hold buffers | run 04 |
+| setup and hold, routed and extracted, both modes | no negative slack | not run | |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus` |
-| placed cells | about 49,000 (ceiling 98,000) | 49,209 standard cells, 6,223 taps, 12 macros; store buffer 8 entries | run 03 |
-| utilization of the 5:4 outline | 53% | 53.4% on 280 x 224 um | run 03 |
-| local density at global placement | at most 60% | 55.4% | run 03 |
-| SLVT share | at most 32% of cells | 0.1% after placement repair | run 03 |
-| keep-out, pin edges, macro orientation, scan chains, signal layers | as the specification | all 14 items pass | run 03, `make check-floorplan` |
-| core-domain skew | at most 80 ps | not run (no clock tree) | |
+| placed cells | about 49,000 (ceiling 98,000) | 49,190 after placement, 69,066 after global route (taps and macros apart) | run 04 |
+| utilization of the 5:4 outline | 53% | 53.6% after placement, 57.1% after global route, on 280 x 224 um | run 04, `scripts/check_utilization.tcl` |
+| local density at placement | at most 60% | 56.2% | run 04 |
+| SLVT share | at most 32% of cells | 0.45% | run 04, `scripts/check_slvt.tcl` |
+| core-domain skew | at most 80 ps | 129.5 ps at SS, 66.9 ps at FF (placement estimate) | run 04, `scripts/check_skew.tcl` |
+| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk | run 04, `scripts/check_scan.tcl` |
+| no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
+| keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
 | static IR drop at the virus power | at most 2.4% (16.8 mV) | not run | |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
+| coverage | 90% of lines and of branches | 99.1% and 98.5% | `signoff run --only coverage` (CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
 
-The figures come from the RTL and scripts of commit 612dbe5: run 03 for the layout, and that commit's CI run for the bench and mutants. Timing figures rest on placement parasitics and the macros' typical-only timing view, so they are estimates. The runs are recorded in runs/.
+The layout figures come from run 04 (runs/04-first-pass.rst), built from the RTL of commit fc45869 with the scripts of commit 514112c, and the function figures from the CI run of that commit. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
 
 ## Building and testing
 
-The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator` and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator`, Icarus Verilog (`iverilog`, for the scan shift and four-state simulations), a Python with the `klayout` module (`$PYTHON_EXE`, for the GDS) and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its two bad cases, and prints a closing line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its two bad cases, and prints a closing line of passed and failed checks.
+
+The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage included, and the hand-off views, then runs `signoff run signoff/l1d.toml` and the project's own checks for what signoff does not measure: the scan shift simulation, the four-state simulation, the scan chain, utilization, SLVT and skew checks, the floorplan check and the check of the macro Liberty copy. Each own check runs its bad cases too. An own check that fails is open only under a row of its key in signoff/pending. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
 | command | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow, one checkpoint per stage in build/l1d/ |
+| `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
+| `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage, fill and GDS |
+| `make views` | the hand-off views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
 | `make bench` | the twelve testbench runs in Verilator (tb/run.sh) |
 | `make model` | the two Murphi models (outside CI) |
 | `make early` | `signoff run --early` on the global-placement database |
-| `make check-floorplan` | the floorplan and scan check, and its bad cases |
+| `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
 | `make ci` | the CI checks |
+| `make signoff` | every stage, the views and the full sign-off |
 
 `build/` is created by the flow; it may be a link to a cache folder.
 
 ## What is open
 
-- The predictor read from `ls_req_pc` has only 2.4 ps of setup margin after placement (run 03); the clock tree and routing may take it.
-
-- Clock tree, routing, ECO, GDS, hand-off views, power and IR are not built yet, so most sign-off groups have not run.
+- Detailed routing, the ECO stage, fill, GDS, the views and the full sign-off have not completed on the full block, so most sign-off groups have not run and runs/signoff.csv does not exist yet.
+- After global route, clock-gate enables miss setup by up to 90 ps at SS, because each gate is clocked about 110 ps before the flops that launch its enable.
+- Hold misses 33 ps at FF after 9,078 hold buffers, most of them on scan hops between flops of different clock groups, and the placed cell count rose from 49,190 to 69,066.
+- Core-domain skew is 129.5 ps at SS against 80 ps. One macro clock buffer sits on a delay buffer in front of a clock gate, which delays that gate's flops; the ECO stage moves it.
 - Items that fail today are listed in signoff/pending with their figures.
-- Coverage is not yet measured in CI; it joins at RTL freeze.
+- The RTL is not frozen.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
 - Three mutants in the 'all' draw and one in control logic survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and two changes to the drain choice that alter only the drain timing, which the interface leaves free.
+- The reference model still allows any predictor state after reset, so the bench does not check the sweep's clear of the predictor. The four-state simulation does.
 
 ## Documents
 
