@@ -135,8 +135,8 @@ Runs
      - results, writeback contents of X, exactly one read and one read for store of X
      - R4, R2, S5
    * - ``+test=evict``
-     - a store to one line of a full set, the other three lines loaded in each order, then a miss to the set (12 trials, and 12 more with seven same-half stores to other lines ahead of the store, so that it takes the last buffer entry); eight dirty lines in a set (four evictions each) over six sets; the load, store, evict and reload of R2; four dirty lines and a miss with a 250-cycle fill, with stores and loads of all four lines in that window; load A, store A, loads of A long after; stores to the set's lines followed at once by a miss to the set, with same-half loads around them
-     - results, final L2 image, exactly one read and one read for store of A, no read of a line that had a pending store when its set missed
+     - a store to one line of a full set, the other three lines loaded in each order, then a miss to the set (12 trials, and 12 more with seven same-half stores to other lines ahead of the store, so that it takes the last buffer entry); eight dirty lines in a set (four evictions each) over six sets; the load, store, evict and reload of R2; four dirty lines and a miss with a 250-cycle fill, with stores and loads of all four lines in that window; load A, store A, loads of A long after; stores to the set's lines followed at once by a miss to the set, with same-half loads around them; a miss to a set whose four ways all hold pending stores, followed by 300 back-to-back stores to one of those lines (once in each half)
+     - results, final L2 image, exactly one read and one read for store of A, no read of a line that had a pending store when its set missed, the miss answered before the store stream ends
      - R2, R3, S2, S5
    * - ``+test=invalidate``
      - a store followed by an invalidate of its line 1 to 8 cycles after the store's handshake (dirty, clean and read-only lines); the same behind 0 to 7 pending stores to other lines, with loads of the same half every cycle; one store to A in half 0 while B's half 0 is loaded every cycle and A is invalidated; the S4 sequence below; 40 invalidates with and without the other core's write, under loads of the line
@@ -193,70 +193,72 @@ The runs below were made with ``tb/run.sh`` on the complete RTL (store buffer of
      - pass
      - ``accesses_per_cycle 0.955`` over 21,451 cycles
      - 44,860
-     - 1.6
+     - 3.2
    * - ``+test=hits``
      - pass
      - ``hit_latency_cycles 5``
      - 2,886
-     - 0.2
+     - 0.3
    * - ``+test=replay``
      - pass
      - ``hit_latency_cycles 6``, ``replay_latency_cycles 6``
      - 19,156
-     - 0.9
+     - 1.7
    * - ``+test=stores``
      - pass
      -
      - 6,507
-     - 0.3
+     - 0.6
    * - ``+test=evict``
      - pass
      -
-     - 14,571
-     - 0.6
+     - 16,490
+     - 1.3
    * - ``+test=invalidate``
      - pass
      -
      - 10,580
-     - 0.5
+     - 1.1
    * - ``+test=credits``
      - pass
      -
      - 37,287
-     - 1.8
+     - 3.8
    * - ``+test=drain``
      - pass
      - ``hit_latency_cycles 5``
      - 5,563
-     - 0.3
+     - 0.4
    * - ``+test=random +seed=1``
      - pass
      -
      - 44,300
-     - 2.1
+     - 3.3
    * - ``+test=reset_core``
      - pass
      -
-     - 12,016
-     - 0.8
+     - 12,078
+     - 1.3
    * - ``+test=reset_apb``
      - pass
      -
      - 12,467
-     - 0.6
+     - 1.3
    * - ``+test=bist``
      - pass
      -
      - 47,419
-     - 1.9
+     - 3.9
 
-The twelve runs took 11.7 s together, with other jobs running on the machine. Every run also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
+The twelve runs took 22.3 s together, with other jobs running on the machine. Every run also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
 
 Mutants
 -------
 
-The mutant check of sign-off runs the twelve runs on each drawn mutant. Some changes cannot be seen at the ports, and those mutants survive any bench:
+The mutant check of sign-off runs the twelve runs on each drawn mutant. A store that merges into an entry marked urgent instead of waiting is caught by ``+test=evict``. The store stream keeps that entry pending, so the miss that waits for it is answered only after the stream ends.
 
-- A BIST comparator stuck at no mismatch. ``FAIL`` is the comparison result XORed with ``INJECT``, and with working macros the comparison never mismatches, so only a faulty macro would show the change.
+Some changes cannot be seen at the ports, or change only what the Interface chapter leaves open, and those mutants survive any bench:
+
+- A BIST comparator stuck at no mismatch. ``FAIL`` is the comparison result XORed with ``INJECT``, and with working macros the comparison never mismatches, so only a faulty macro would show the change. Such a fault would have to be forced inside ``dut``, which the bench does not do.
 - An inverted clock at the clock gate of one set of the replacement state. The set then loads at the falling edge the same value that it would load at the next rising edge, and reads in between take the staged value through the bypass.
-- The half bit of one store-buffer entry dropped from the drain choice, and a store that merges into an entry marked urgent instead of waiting. Both change only when entries drain and in which order accesses to different lines complete, which the Interface chapter leaves open.
+- The half bit of one store-buffer entry dropped from the drain choice. That entry then waits for an empty or announced slot instead of draining beside a request for the other half. Only the timing of drains and of ``ls_req_ready`` can change, and the Interface chapter leaves the drain order open.

@@ -1005,6 +1005,37 @@ module l1d_tb;
       wait_idle("victim choice reload");
     end
 
+    // a miss with pending stores in all four ways of its set, then a store stream to one of those lines.
+    // The stream must not hold the miss back, since a core that keeps storing would starve it.
+    for (int round = 0; round < 2; round++) begin
+      bit [7:0] set = 8'(236 + round);
+      bit       half = round[0];
+      int       miss_tag;
+      int       last_tag;
+      for (int k = 0; k < 4; k++) begin
+        victims[k] = {26'(1400 + k), set};
+        void'(issue(store({victims[k], 6'd0}, 2'd3, random_data())));
+        void'(issue(store({victims[k], 6'd32}, 2'd3, random_data())));
+      end
+      wait_idle("stream set");
+      tick(40);
+      for (int k = 0; k < 4; k++)
+        void'(issue(store({victims[k], half, 5'(8 * k)}, 2'd3, random_data())));
+      miss_tag = issue(load({26'(1450 + round), set, half, 5'd0}));
+      for (int k = 0; k < 300; k++)
+        last_tag = issue(store({victims[round], half, 5'(8 * (k % 4))}, 2'd3, random_data()));
+      wait_idle("store stream");
+      if (!model.tag_response_cycle.exists(miss_tag) || !model.tag_accept_cycle.exists(last_tag))
+        bench_fail("store stream: miss or last store not seen");
+      else if (model.tag_response_cycle[miss_tag] > model.tag_accept_cycle[last_tag])
+        bench_fail($sformatf("miss to set %0d answered at cycle %0d, after a 300-store stream to another line of the set ended at %0d",
+                             set, model.tag_response_cycle[miss_tag], model.tag_accept_cycle[last_tag]));
+      else
+        $display("store stream: miss to set %0d answered after %0d cycles, stream ended at +%0d", set,
+                 model.tag_response_cycle[miss_tag] - model.tag_accept_cycle[miss_tag],
+                 model.tag_accept_cycle[last_tag] - model.tag_accept_cycle[miss_tag]);
+    end
+
     finish_test();
   endtask
 
