@@ -141,7 +141,9 @@ step balance_legalize {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ungated tree nets, from the root through buffers only
+# ungated tree nets, from the root through buffers only. A macro buffer on the
+# net of a delay buffer in front of a clock gate would slow the gate's branch,
+# so those nets are passed through but not offered.
 set tree_nets {}
 set frontier [list [$block findNet clk]]
 while {$frontier ne {}} {
@@ -155,8 +157,10 @@ while {$frontier ne {}} {
       set output [$inst findITerm Y]
       set output_net [$output getNet]
       if {$output_net ne "NULL"} {
-        lappend tree_nets [list $output_net [$inst getName]/Y [$output getAvgXY]]
         lappend next $output_net
+        if {![string match clkdelay* [$inst getName]]} {
+          lappend tree_nets [list $output_net [$inst getName]/Y [$output getAvgXY]]
+        }
       }
     }
   }

@@ -1,7 +1,7 @@
 Run 04: first pass through the clock tree and routing
 =====================================================
 
-The RTL of commit fc45869 (predictor cleared by the reset sweep, three-group predictor read, registered issue half) was taken through every stage with the scripts of commit 514112c, each stage by its make target on the 280 x 224 um die: synthesis, floorplan, power grid, global and detailed placement, clock tree, global route and detailed route. The layout picture is after global route.
+The RTL of commit fc45869 (predictor cleared by the reset sweep, three-group predictor read, registered issue half) was taken through the stages with the scripts of commit 514112c, each stage by its make target on the 280 x 224 um die: synthesis, floorplan, power grid, global and detailed placement, clock tree, global route and the first pass of detailed route. The layout picture is after global route.
 
 Synthesis gave 48,791 cells and the 12 macros. Placement ended with 49,190 standard cells, 6,223 taps and the macros at 53.6%, with setup met at SS (worst +4.6 ps) and the densest 10 um bin at 56.2% after detailed placement. Placement now buffers ``scan_en`` and ``test_mode``, which the first trial of the tree stage showed unbuffered (a slew of 138 ns at the 11,443 scan enables), because case analysis hid both nets from repair.
 
@@ -70,6 +70,23 @@ The setup misses at global route are clock gate enables. A gate is a sink at the
 
 The skew check fails at SS. Its latest flop, ``u_pipe.body_data[296]`` at 586 ps, sits behind the clock gate whose delay buffer also drives the clock buffer of ``u_data_w0_h0``, and the earliest sink is a tag macro at 457 ps. Without those two the flops span 463 to about 540 ps.
 
+Detailed route
+--------------
+
+Detailed routing with 8 threads took 97 minutes (peak 31.9 GB) for its first pass and ended it with 28,164 markers, most of them end-of-line keep-out, spacing and shorts on M2 and M3. The second pass had reached 10% after 14 minutes when the run was stopped, so this run has no routed database.
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   1683      0    346      0    171      0     22
+   Metal Spacing       29    813      0   1985      0    818      0    195
+   Recheck              8   2862      0   2093      0    702      0    181
+   Short                0   2586    111    781     14    511     32    122
+   eolKeepOut           0   8925      0   1195      0    911      0     93
+   Total wire length = 835180 um.
+
+Global route had kept a quarter of every layer's tracks spare. The pin access of about 69,000 cells, one in eight of them a hold buffer, crowds M2 and M3, so run 05 tried 45% of M2 and 35% of M3 spare at global route.
+
 The same commit passed the CI checks from a clean clone with an empty HOME: lock (not applicable in a clone), design, bench, coverage (99.1% of lines, 98.5% of branches) and mutants (27 of 30, 19 of 20 in control logic, the same four survivors), the flow through global placement, ``signoff run --early`` and the floorplan check with its bad cases.
 
-Not run in this record: the ECO stage, fill, GDS, the hand-off views and every sign-off check past ``--early``. The timing rests on placement and global-route parasitics and on the typical-only SRAM model, so it is an estimate.
+Not run in this record: a complete detailed route, the ECO stage, fill, GDS, the hand-off views and every sign-off check past ``--early``. The timing rests on placement and global-route parasitics and on the typical-only SRAM model, so it is an estimate.

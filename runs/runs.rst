@@ -56,3 +56,13 @@ Every run of the flow that decided something, newest last. Slack is at SS with p
      - not run
      - 10,385
      - 04-first-pass.rst
+   * - 05
+     - as run 04
+     - clock tree (global route stopped in hold repair)
+     - +0.5 (tree)
+     - 0
+     - -15.7 at FF (tree)
+     - 0 (trial setting)
+     - not run
+     - 10,269
+     - 05-tree-fix.rst

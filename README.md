@@ -20,15 +20,15 @@ The block is in its first pass through the clock tree and routing: the RTL is co
 | utilization of the 5:4 outline | 53% | 53.6% after placement, 57.1% after global route, on 280 x 224 um | run 04, `scripts/check_utilization.tcl` |
 | local density at placement | at most 60% | 56.2% | run 04 |
 | SLVT share | at most 32% of cells | 0.45% | run 04, `scripts/check_slvt.tcl` |
-| core-domain skew | at most 80 ps | 129.5 ps at SS, 66.9 ps at FF (placement estimate) | run 04, `scripts/check_skew.tcl` |
+| core-domain skew | at most 80 ps | 81.3 ps at SS over flops and macros (75.0 ps over flops), 58.9 ps at FF, after the tree (placement estimate) | run 05, `scripts/check_skew.tcl` |
 | scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk | run 04, `scripts/check_scan.tcl` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
 | static IR drop at the virus power | at most 2.4% (16.8 mV) | not run | |
-| coverage | 90% of lines and of branches | 99.1% and 98.5% | `signoff run --only coverage` (CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` (CI) |
+| coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
-The layout figures come from run 04 (runs/04-first-pass.rst), built from the RTL of commit fc45869 with the scripts of commit 514112c, and the function figures from the CI run of that commit. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
+The layout figures come from run 04 (runs/04-first-pass.rst), built from the RTL of commit fc45869 with the scripts of commit 514112c, and from run 05 (runs/05-tree-fix.rst), which reran the clock tree with the fixed macro hookup. The function figures come from the CI run of commit 37f206b. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
 
 ## Building and testing
 
@@ -57,11 +57,11 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - Detailed routing, the ECO stage, fill, GDS, the views and the full sign-off have not completed on the full block, so most sign-off groups have not run and runs/signoff.csv does not exist yet.
 - After global route, clock-gate enables miss setup by up to 90 ps at SS, because each gate is clocked about 110 ps before the flops that launch its enable.
 - Hold misses 33 ps at FF after 9,078 hold buffers, most of them on scan hops between flops of different clock groups, and the placed cell count rose from 49,190 to 69,066.
-- Core-domain skew is 129.5 ps at SS against 80 ps. One macro clock buffer sits on a delay buffer in front of a clock gate, which delays that gate's flops; the ECO stage moves it.
+- Core-domain skew is 81.3 ps at SS against 80 ps after the tree of run 05 (129.5 ps in run 04, where a macro clock buffer sat on a delay buffer in front of a clock gate). Three macros sit only 3 to 10 ps ahead of their drivers instead of 30 to 40.
 - Items that fail today are listed in signoff/pending with their figures.
 - The RTL is not frozen.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
-- Three mutants in the 'all' draw and one in control logic survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and two changes to the drain choice that alter only the drain timing, which the interface leaves free.
+- Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants).
 - The reference model still allows any predictor state after reset, so the bench does not check the sweep's clear of the predictor. The four-state simulation does.
 
 ## Documents
