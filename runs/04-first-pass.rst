@@ -10,7 +10,7 @@ Clock tree
 
 The tree builder put the 567 clock gates on one tree and the ungated flops on another, which it balanced with a chain of eight BUFx16f. The branch balance step then put 85 delay buffers in front of 75 clock gates whose flops arrived more than 15 ps before the 75th percentile of the flop groups (507 ps at SS). Nine of the 12 macros landed 26 to 34 ps ahead of the flops of their input cones, and two tag macros 17 and 21 ps ahead. ``u_data_w0_h0`` was hooked to the net behind one of the new delay buffers, which put it 39 ps behind its drivers and slowed the flops behind that clock gate. The ECO stage now moves a macro whose lead lies outside 20 to 50 ps, and leaves the delay buffers out of its candidates.
 
-Repair after the tree read the constraints again with the tree built and with ``scan_en`` and ``test_mode`` free. It met setup at SS (worst +0.5 ps) and inserted 7,724 hold buffers, most of them on scan hops between flops of different clock groups, and left 63 ps of hold at SS and 34 ps at FF on hops from the ``ls_resp_data`` registers into the body entries. Global route cleared its overflow in three extra iterations (overflow 0, 943,779 um of wire), and its repair inserted 1,354 more hold buffers.
+Repair after the tree read the constraints again with the tree built and with ``scan_en`` and ``test_mode`` free. It met setup at SS (worst +0.5 ps) and inserted 7,724 hold buffers. The worst hold paths end at scan inputs, on hops between flops of different clock groups, though the buffers were not counted by path. Repair left 63 ps of hold at SS and 34 ps at FF on hops from the ``ls_resp_data`` registers into the body entries. Global route cleared its overflow in three extra iterations (overflow 0, 943,779 um of wire), and its repair inserted 1,354 more hold buffers.
 
 ::
 
@@ -26,7 +26,7 @@ Repair after the tree read the constraints again with the tree built and with ``
         -79.227   library setup time
         -90.347   slack (VIOLATED)
 
-The setup misses at global route are clock gate enables. A gate is a sink at the top of its own branch, so its clock pin arrives about 110 ps before the flops that launch its enable, and the ICG's setup time at SS is 79 ps. The placement estimate used in the tree stage gave these paths +0.5 ps, so the difference comes from the global-route parasitics on the enables' long nets.
+The setup misses at global route are clock gate enables. A gate is a sink at the top of its own branch, so its clock pin arrives about 140 ps before the flops that launch its enable, and the ICG's setup time at SS is 79 ps. Both the tree stage and the setup repair at global route ended with positive worst slack (+0.5 and +5.5 ps), and the report after the incremental route reads -90.3 ps. Which step moved these paths (hold repair, legalization or the rerouted nets) has not been read from the logs yet.
 
 .. list-table::
    :header-rows: 1

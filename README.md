@@ -55,8 +55,8 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing, the ECO stage, fill, GDS, the views and the full sign-off have not completed on the full block, so most sign-off groups have not run and runs/signoff.csv does not exist yet.
-- After global route, clock-gate enables miss setup by up to 90 ps at SS, because each gate is clocked about 110 ps before the flops that launch its enable.
-- Hold misses 33 ps at FF after 9,078 hold buffers, most of them on scan hops between flops of different clock groups, and the placed cell count rose from 49,190 to 69,066.
+- After global route, clock-gate enables miss setup by up to 90 ps at SS, because each gate is clocked about 140 ps before the flops that launch its enable.
+- Hold misses 33 ps at FF after 9,078 hold buffers, and the placed cell count rose from 49,190 to 69,066. The worst hold paths end at scan inputs, on hops between flops of different clock groups.
 - Core-domain skew is 81.3 ps at SS against 80 ps after the tree of run 05 (129.5 ps in run 04, where a macro clock buffer sat on a delay buffer in front of a clock gate). Three macros sit only 3 to 10 ps ahead of their drivers instead of 30 to 40.
 - Items that fail today are listed in signoff/pending with their figures.
 - The RTL is not frozen.
