@@ -3,7 +3,7 @@ Run 04: first pass through the clock tree and routing
 
 The RTL of commit fc45869 (predictor cleared by the reset sweep, three-group predictor read, registered issue half) was taken through the stages with the scripts of commit 514112c, each stage by its make target on the 280 x 224 um die: synthesis, floorplan, power grid, global and detailed placement, clock tree, global route and the first pass of detailed route. The layout picture is after global route.
 
-Synthesis gave 48,791 cells and the 12 macros. Placement ended with 49,190 standard cells, 6,223 taps and the macros at 53.6%, with setup met at SS (worst +4.6 ps) and the densest 10 um bin at 56.2% after detailed placement. Placement now buffers ``scan_en`` and ``test_mode``, which the first trial of the tree stage showed unbuffered (a slew of 138 ns at the 11,443 scan enables), because case analysis hid both nets from repair.
+Synthesis gave 48,791 cells and the 12 macros. Placement ended with 49,190 standard cells, 6,223 taps and the macros at 53.6%, with setup met at SS (worst +4.6 ps) and the densest 10 um bin at 56.2% after detailed placement. Placement now buffers ``scan_en`` and ``test_mode``, which the first trial of the tree stage showed unbuffered (a slew of 138 ns at the 11,443 scan enables), because case analysis hid both nets from repair. That trial also hooked macro clocks to nets behind clock gates, which would clock a macro only when the gate opened, so the hookup now follows the ungated tree from the root through buffers alone.
 
 Clock tree
 ----------

@@ -33,6 +33,19 @@ The tree is otherwise unchanged, with the same 85 delay buffers in front of 75 c
      - 67,699
      - 67,495
 
+The layout picture is after the tree. The skew check on that database (``scripts/check_skew.tcl``):
+
+::
+
+   corner clock sinks           count      min     mean      max     skew
+   SS     clk   flops           11359    461.9    498.7    536.9     75.0
+   SS     clk   flops, macros   11371    455.6    498.7    536.9     81.3
+   FF     clk   flops           11359    277.0    298.9    325.9     48.8
+   FF     clk   flops, macros   11371    267.0    298.9    325.9     58.9
+   FAIL skew clk flops and macros SS 81.3 ps, FF 58.9 ps (limit 80 ps), late arrivals, placement estimate
+   SS worst setup 0.5 ps, worst hold -6.2 ps
+   FF worst setup 208.4 ps, worst hold -15.7 ps
+
 The earliest sink is now the tag macro ``u_tag1`` at 456 ps, which is meant to be early, and the latest a store-buffer mask flop at 537 ps, so the skew over flops and macros misses the 80 ps limit by 1.3 ps while the flops alone meet it.
 
 Global route with the trial setting ended without overflow, but needed 11 extra iterations and 559 s (116 s in run 04) and gave 994,526 um of wire against 943,779. Its repair then found 2,869 hold violations at worst -105 ps (1,275 at -75 ps in run 04), and hold repair was still running after 45 minutes when the run was stopped, so there is no global-route database and no timing after it. The setting is therefore not kept, and the cause of the longer wires and the worse hold has not been read from the paths yet.
