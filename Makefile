@@ -59,7 +59,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_1_gplace.odb $(SDC) flow/place.tcl flow/place_r
 
 LATE := flow/late.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS) $(SDC)
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl $(LATE)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
 	mkdir -p $(LOGS) $(REPORTS)
 	IN_DB=$(BUILD)/4_place.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl

@@ -261,12 +261,22 @@ foreach hookup $hookups {
 }
 close $channel
 
+# scan chains again, each leaf net's flops in one run (see flow/scan.tcl)
+source flow/scan.tcl
+step scan_restitch {
+  unchain_scan
+  stitch_scan_chains leaf_order
+}
+
 # repair with the tree's latencies
 read_tree_constraints
+step repair_design {
+  estimate_parasitics -placement
+  repair_design
+}
 step repair_timing {
   estimate_parasitics -placement
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 \
-    -max_buffer_percent 40
+  repair_setup_and_hold 5 10 40
 }
 step detailed_placement {
   detailed_placement

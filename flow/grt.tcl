@@ -17,6 +17,14 @@ proc total_overflow {text} {
   return $overflow
 }
 
+# Tie cells: each load gets its own. One TIELO drove 15 port buffers with a
+# slew of 383 ps against the limit of 320 after the tree of run 06.
+step repair_tie_fanout {
+  repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
+  repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
+  detailed_placement
+}
+
 step global_route {
   utl::teeStringBegin
   global_route -congestion_iterations 100 -allow_congestion \
@@ -29,8 +37,7 @@ step repair {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 \
-    -max_buffer_percent 40
+  repair_setup_and_hold 5 10 40
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose \

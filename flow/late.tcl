@@ -112,3 +112,21 @@ proc check_supply_pins {} {
     error "[llength $unconnected] supply pins unconnected: [lrange $unconnected 0 9]"
   }
 }
+
+# Setup first, then hold. Hold repair may also use the kit's hold buffers
+# HB1xp67 to HB4xp67 (LVT), which the dont-use list otherwise bars with the
+# platform's other *xp* cells; each gives the delay of several BUFx2 in one
+# cell. They are barred again afterwards, so setup repair never picks them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_setup_and_hold {setup_margin hold_margin buffer_percent} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -max_buffer_percent $buffer_percent
+  foreach cell $::hold_cells {
+    unset_dont_use [get_lib_cells $cell]
+  }
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $buffer_percent
+  foreach cell $::hold_cells {
+    set_dont_use [get_lib_cells $cell]
+  }
+}

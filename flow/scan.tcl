@@ -244,7 +244,8 @@ proc stitch_chain {chain flops domain domains} {
   return [llength $insts]
 }
 
-proc stitch_scan_chains {} {
+# order is serpentine_order at placement and leaf_order after the tree
+proc stitch_scan_chains {{order serpentine_order}} {
   global scan_chains_core
   set block [ord::get_db_block]
   set domains [dict create]
@@ -281,12 +282,130 @@ proc stitch_scan_chains {} {
   set lengths {}
   set chain 0
   foreach region $regions {
-    set flops [lindex $region 1]
-    set strips [expr {max(1, int(sqrt([llength $flops] / 3.0)))}]
-    lappend lengths [stitch_chain $chain [serpentine $flops $strips] clk $domains]
+    lappend lengths [stitch_chain $chain [$order [lindex $region 1]] clk $domains]
     incr chain
   }
-  set strips [expr {max(1, int(sqrt([llength $apb] / 3.0)))}]
-  lappend lengths [stitch_chain $chain [serpentine $apb $strips] pclk $domains]
+  lappend lengths [stitch_chain $chain [$order $apb] pclk $domains]
   puts "scan: chain lengths $lengths"
+}
+
+# --- chains again after the clock tree ---
+# Stitched by location alone, nearly every hop of a chain joins flops on
+# different leaf nets of the tree, whose arrivals differ by up to the tree's
+# skew: run 05 put about 11,400 hold buffers on scan inputs. After the tree the
+# chains are taken apart and stitched again over the same regions, with the
+# flops of each leaf net in one run, so that only the hops between leaf nets
+# see the skew between branches.
+
+# every scan input and scan_out buffer off its chain; buffers and inverters
+# left without loads go, with their nets
+proc unchain_scan {} {
+  global scan_chains_core
+  set block [ord::get_db_block]
+  set freed {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set scan_in [$inst findITerm SI]
+    set net [$scan_in getNet]
+    if {$net ne "NULL"} {
+      $scan_in disconnect
+      lappend freed $net
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains_core + 1} {incr chain} {
+    set input [[scan_out_buffer $chain] findITerm A]
+    set net [$input getNet]
+    if {$net ne "NULL"} {
+      $input disconnect
+      lappend freed $net
+    }
+  }
+  set removed 0
+  while {$freed ne {}} {
+    set next {}
+    foreach net [lsort -unique $freed] {
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq ""} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input_net ne "NULL"} {
+        lappend next $input_net
+      }
+    }
+    set freed $next
+  }
+  puts "scan: chains taken apart, $removed buffers on scan paths removed"
+}
+
+# the flops of each leaf net together: the leaf nets in serpentine order of
+# their centres, and within one the nearest flop next
+proc leaf_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $flop
+  }
+  set centres {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set strips [expr {max(1, int(sqrt([llength $centres] / 3.0)))}]
+  set order {}
+  set x ""
+  foreach group [serpentine $centres $strips] {
+    set members [lindex $group 0]
+    if {$x eq ""} {
+      lassign [lindex [lsort -real -index 1 $members] 0] first x y
+    }
+    while {$members ne {}} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach flop $members {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      set flop [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend order $flop
+      lassign $flop first x y
+    }
+  }
+  return $order
+}
+
+proc serpentine_order {flops} {
+  return [serpentine $flops [expr {max(1, int(sqrt([llength $flops] / 3.0)))}]]
 }
