@@ -291,6 +291,8 @@ Clock trees
 
 The macros are taken off the clock while the tree is built, because the tree builder would give them a tree of their own. Each macro then gets its own BUFx4 beside its clock pin, fed from the ungated tree net whose arrival puts the macro about 35 ps ahead of the mean arrival at the flops of its input cone, so that the macros' 50 ps hold needs few buffers. The constraints are read again once the tree is built, so that port delays count from the tree's mean arrival, and timing is repaired with ``scan_en`` and ``test_mode`` free, so that hold repair also covers the shift paths. The figures of each run are in the run records.
 
+Scan chains are first stitched by location at placement, which joins flops of different leaf nets on most hops. Once the tree is built, the chains are taken apart and stitched again over the same regions, with the flops of each leaf net in one run and the leaf nets in serpentine order, so that only the hops between leaf nets see the skew between branches. Hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which are otherwise barred with the platform's other ``xp`` cells, and runs after setup repair, which never sees them. Together these took the hold buffers after the tree from 7,724 to 232 (run 06).
+
 Timing budgets
 --------------
 

@@ -4,6 +4,7 @@ load_design
 set_late_parasitics
 
 set reports_dir $reports
+set_placement_padding -global -left 1 -right 1
 set step_times {}
 set block [ord::get_db_block]
 

@@ -3,6 +3,7 @@ source flow/late.tcl
 load_tree_design
 
 set reports_dir $reports
+set_placement_padding -global -left 1 -right 1
 set step_times {}
 set block [ord::get_db_block]
 set_thread_count $route_thread_count
@@ -99,7 +100,13 @@ foreach entry [macro_leads] {
   }
 }
 
-if {![has_violations $before] && $rehook eq {}} {
+# design rule misses on the extracted parasitics
+set rule_misses [list slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+puts $channel "before: design rule misses $rule_misses"
+
+if {![has_violations $before] && $rehook eq {}
+    && [tcl::mathop::+ {*}[dict values $rule_misses]] == 0} {
   puts $channel "no violations, database unchanged"
   close $channel
   file copy -force $in_db $out_db
@@ -114,8 +121,9 @@ foreach inst [$block getInsts] {
 
 # repair round
 # The router keeps every wire it can. Nets of new, resized or moved cells lose
-# their wires and are routed again. The resizer works on placement estimates,
-# so the slack after the round is read from a fresh extraction.
+# their wires and are routed again. The resizer reads the extracted parasitics
+# and estimates the nets that it changes, so the slack after the round is read
+# from a fresh extraction.
 step repair {
   global_route -start_incremental
 
@@ -155,7 +163,9 @@ step repair {
     $input connect $best
   }
 
-  estimate_parasitics -placement
+  # the extracted parasitics stay loaded: the resizer estimates only the nets
+  # that it changes (EST-0027)
+  repair_design
   repair_setup_and_hold 2 5 10
   detailed_placement
   set touched 0
@@ -199,6 +209,8 @@ step extract_after {
 }
 set after [worst_slacks]
 puts $channel "after: $after"
+puts $channel "after: design rule misses [list slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]"
 close $channel
 
 report_stage 6_2_eco -extracted

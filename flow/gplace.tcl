@@ -25,9 +25,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # global placement
-# local density is held to 60%, the limit for every region.
+# The target density is 45%, below the 60% limit, because the tree and repair
+# add about a sixth of the cells near their loads. At 60% the densest 10 um
+# bins reached 83% after global route (run 06), and detailed routing took
+# 12 minutes for the first 30% of its first pass.
 step global_placement {
-  global_placement -density 0.6 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+  global_placement -density 0.45 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 }
 set density_file $reports_dir/4_place_density.txt
 file delete $density_file
@@ -37,6 +40,7 @@ write_density_map $bins 10 $reports_dir/4_1_gplace_density.png
 
 # legal sites before the chains are stitched, so that the chains follow the
 # cells' final rows and the checkpoint holds no cell over the keep-out
+set_placement_padding -global -left 1 -right 1
 step legalize {
   detailed_placement
 }

@@ -3,6 +3,7 @@ source flow/late.tcl
 load_tree_design
 
 set reports_dir $reports
+set_placement_padding -global -left 1 -right 1
 set step_times {}
 
 # signals on M2 to M7, the clock from M4

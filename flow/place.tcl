@@ -9,6 +9,9 @@ set density_file $reports_dir/4_place_density.txt
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# a free site beside every cell eases pin access on M1 and M2
+set_placement_padding -global -left 1 -right 1
+
 # scan_en and test_mode are constant under the functional constraints, which
 # hides their nets from repair. They are freed here so that their fanout to
 # every scan flop and clock gate gets a buffer tree.
