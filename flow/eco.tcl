@@ -198,7 +198,7 @@ check_supply_pins
 
 step detailed_route {
   detailed_route \
-    -output_drc $reports_dir/6_2_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $reports_dir/6_2_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 set violations [detailed_route_num_drvs]
 

@@ -2,6 +2,12 @@ source flow/settings.tcl
 source flow/place_reports.tcl
 
 set route_thread_count 8
+
+# Detailed route stops after its first pass. On 8 threads that pass alone
+# takes 70 to 100 minutes here, and each later pass about as long, so a full
+# pass to sign-off keeps the markers of the first and leaves them to the ECO
+# route and to sign-off's checks.
+set route_iterations 1
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # the clock is routed on M5 and above, whose resistance is far below the

@@ -11,7 +11,7 @@ set_thread_count $route_thread_count
 set_routing_layers -signal M2-M7 -clock M4-M7
 step detailed_route {
   detailed_route \
-    -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter 64 -save_guide_updates -verbose 1
+    -output_drc $reports_dir/6_route_drc.rpt -droute_end_iter $route_iterations -save_guide_updates -verbose 1
 }
 set violations [detailed_route_num_drvs]
 write_db $out_db

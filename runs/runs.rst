@@ -66,3 +66,13 @@ Every run of the flow that decided something, newest last. Slack is at SS with p
      - not run
      - 10,269
      - 05-tree-fix.rst
+   * - 06
+     - as run 04, chains stitched again after the tree
+     - global route (detailed route stopped at 70% of its first pass)
+     - -11.8 (global route)
+     - -36.6
+     - +10.0 at FF (global route)
+     - 0
+     - 14,428 markers at 70% of the first pass
+     - 9,612
+     - 06-restitch.rst
