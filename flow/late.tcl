@@ -1,13 +1,13 @@
 source flow/settings.tcl
 source flow/place_reports.tcl
 
-set route_thread_count 8
+set route_thread_count 12
 
-# Detailed route stops after its first pass. On 8 threads that pass alone
-# takes 70 to 100 minutes here, and each later pass about as long, so a full
-# pass to sign-off keeps the markers of the first and leaves them to the ECO
-# route and to sign-off's checks.
-set route_iterations 1
+# Detailed route stops after its first pass (-droute_end_iter counts from 0).
+# On 8 threads that pass alone took 90 minutes here (run 07), and the next one
+# runs slower, so a full pass to sign-off keeps the markers of the first and
+# leaves them to sign-off's checks.
+set route_iterations 0
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # the clock is routed on M5 and above, whose resistance is far below the

@@ -2,33 +2,39 @@
 
 Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache of one application core, hardened flat in ASAP7 as the block `l1d` at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It takes one load or store per cycle from the load-store unit, predicts the two page-color bits of the set index from the PC so that its 12 SRAM macros are read while the TLB translates, and replays an access once when the prediction was wrong. Misses, writebacks and invalidates go to the L2 over credit-based links, and an APB port starts the March C- BIST of all 12 macros.
 
-![l1d after global route, 280 x 224 um](runs/04-first-pass/layout.png)
+![l1d after global route, run 07, 280 x 224 um](runs/07-full-pass/layout.png)
 
-The block is in its first pass through the clock tree and routing: the RTL is complete at full size, and the 8-entry design has scan chains, clock trees and a global route without overflow. Setup misses by 90 ps at SS on clock-gate enables after global route, and hold and core-domain skew are not met. Detailed routing, the ECO stage, GDS and the full sign-off have not completed, and the block is **not signed off**.
+The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees and a global route that meets setup and hold on estimated parasitics without overflow (run 07). Detailed routing leaves thousands of markers after its first pass, and the block is **not signed off**.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 1.111 ns | no negative slack | +4.6 ps after placement, +0.5 ps after the tree, -90.3 ps after global route (clock-gate enables) | run 04 |
-| hold at SS and FF | no negative slack | -3.2 and -33.0 ps after global route, with 9,078 hold buffers | run 04 |
+| setup at SS, 1.111 ns | no negative slack | +2.8 ps after the tree, +0.2 ps after global route (estimates) | run 07 |
+| hold at SS and FF | no negative slack | +20.2 and +10.1 ps after global route, with 2,968 hold buffers (estimates) | run 07 |
 | setup and hold, routed and extracted, both modes | no negative slack | not run | |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus` |
-| placed cells | about 49,000 (ceiling 98,000) | 49,190 after placement, 69,066 after global route (taps and macros apart) | run 04 |
-| utilization of the 5:4 outline | 53% | 53.6% after placement, 57.1% after global route, on 280 x 224 um | run 04, `scripts/check_utilization.tcl` |
-| local density at placement | at most 60% | 56.2% | run 04 |
-| SLVT share | at most 32% of cells | 0.45% | run 04, `scripts/check_slvt.tcl` |
-| core-domain skew | at most 80 ps | 81.3 ps at SS over flops and macros (75.0 ps over flops), 58.9 ps at FF, after the tree (placement estimate) | run 05, `scripts/check_skew.tcl` |
-| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk | run 04, `scripts/check_scan.tcl` |
+| placed cells | about 49,000 (ceiling 98,000) | 49,661 after placement, 57,714 after global route (taps and macros apart) | run 07 |
+| utilization of the 5:4 outline | 53% | 55.9% after global route on 280 x 224 um; the outline for 53% is 287.4 x 229.92 um (see RTL freeze) | run 07, `scripts/check_utilization.tcl` |
+| local density at placement | at most 60% | 43.7% | run 07 |
+| SLVT share | at most 32% of cells | 0.57% | run 07, `scripts/check_slvt.tcl` |
+| core-domain skew | at most 80 ps | 107.7 ps at SS over flops and macros, 75.9 ps at FF, after global route (placement estimate); 83.7 ps at SS in run 06 | run 07, `scripts/check_skew.tcl` |
+| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree | run 07, `scripts/check_scan.tcl` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
 | static IR drop at the virus power | at most 2.4% (16.8 mV) | not run | |
 | coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
-The layout figures come from run 04 (runs/04-first-pass.rst), built from the RTL of commit fc45869 with the scripts of commit 514112c, and from run 05 (runs/05-tree-fix.rst), which reran the clock tree with the fixed macro hookup. The function figures come from the CI run of commit 37f206b. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
+The layout figures come from run 07 (runs/07-full-pass.rst), built from the RTL of commit fc45869 with the scripts of commit eccd502, and from run 06 (runs/06-restitch.rst). The function figures come from the CI run of commit 37f206b. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit fc45869, the RTL of runs 04 to 07. From here on, an RTL change needs a reason from a report, a design-review finding or a failing test, named in its commit. Coverage (90% of lines and branches) runs in `make ci`.
+
+Detailed routing adds no cells, so the standard-cell area of run 07's global-route database is the routed one: 9,875.7 um2 with taps, and 33,624.2 um2 with the 12 macros. At 53% of the core less the 20 x 20 um keep-out, with the 2.16 um core margin, this gives a 5:4 die of 287.4 x 229.92 um (core 283.08 x 225.60 um). Its bumps, on a 50 um grid centred on the die with VDD and VSS alternating, stand at x = 43.7, 93.7, 143.7, 193.7 and 243.7 um and y = 14.96, 64.96, 114.96, 164.96 and 214.96 um, VDD where the column and row indices (from 0 at the south-west) add up to an even number. The VSS bump at (93.7, 114.96) is left out because its 20 um pad lies over the keep-out at (95.8, 114.96), which leaves 13 VDD and 11 VSS bumps. The runs so far use a 280 x 224 um die.
 
 ## Building and testing
 
