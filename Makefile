@@ -80,7 +80,7 @@ check-floorplan: $(BUILD)/4_1_gplace.odb
 	IN_DB=$(BUILD)/4_1_gplace.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 	bash scripts/expect_fail.sh $(LOGS) tests/cases/floorplan_turned_macro.tcl tests/cases/floorplan_wire_over_keepout.tcl
 
-early: $(BUILD)/4_1_gplace.odb
+early: $(BUILD)/4_1_gplace.odb macro-libs
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/4_1_gplace.odb --out build/signoff/early
 
 ci:
