@@ -58,4 +58,26 @@ So local cell density is not what slows the router. Its cause has not been found
 
 -droute_end_iter was meant to stop the router after its first pass, but the value 1 let a second pass start, so the count counts from 0. The second pass was stopped after 6 minutes, so 8 threads gave no routed database.
 
+Routed database
+---------------
+
+Detailed route was then run again from the same global-route database with 12 threads and -droute_end_iter 0 (commit 5c9a59f). The first pass took 54 minutes (3,258 s) and ended with the same 25,646 markers, and 878,787 um of wire. The ECO stage was not run, because its own route would have taken about as long. Fill, GDS and the views were built from this routed database (``make signoff IN_DB=build/l1d/6_route.odb``).
+
+The markers lie wherever there are cells, not only beside the macros' pin walls. Counted in bins of 28 um (ten columns from the west, rows from the north), the channel between the macro rows and the west region each hold 500 to 1,500 a bin:
+
+::
+
+      83   188    18     0     5     0     0     0     0     0
+     541  1183   317     0     0   154     0     0    18     0
+     495   744   231     0     0   891     0     0   258     0
+     692   704   725   857   719   618  1546   681   576   420
+     356   625   713   675   974   731  1475   881  1060   503
+     598   559   289     0     0   333     0     0   463     0
+     347   537   533     0     2   391     0     0   331     0
+      57   206    71     0     1    45     0     0    17     0
+
+With the flow's own extraction (OpenRCX, one set of rules for both corners) the routed block has +113.3 ps of setup at SS and +285.2 ps at FF, and misses hold by 49.2 ps at SS and 31.3 ps at FF. The worst hold paths start at the ``scan_in`` ports and at line-buffer registers feeding ``l2_evict_data``. These are the paths that the ECO stage is for.
+
+.. image:: 07-full-pass/layout-routed.png
+
 .. image:: 07-full-pass/density-grt.png
