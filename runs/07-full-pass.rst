@@ -80,4 +80,27 @@ With the flow's own extraction (OpenRCX, one set of rules for both corners) the 
 
 .. image:: 07-full-pass/layout-routed.png
 
+Sign-off on the routed database
+-------------------------------
+
+``make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record`` built fill (745,529 filler cells), the GDS (766,816 signal vias) and every hand-off view, and started ``signoff run`` with six jobs beside the own checks. The run was stopped before its DRC deck and routing check ended, so it wrote no report and no record. From its log:
+
+::
+
+   OPEN  slack        41 of 42 items passed, 943 s
+           fail setup/func/SS: -0.019472 ns (at least 0), access_half$_DFF_P_/QN to u_data_w0_h0.u_macro/wd_in[20]; 14 of 25753 endpoints miss
+   OPEN  electrical   6 of 13 items passed, 941 s
+           fail slew/func/SS: 37 pins over; worst _50088_/A1 0.3469 ns (at most 0.32)
+   OPEN  lvs          6 of 7 items passed, 680 s
+           fail shorts: 1736 shorts: l2_evict_data[11] to l2_evict_data[207], ...
+   OPEN  ir           1 of 2 items passed, 1981 s
+           fail drop/VDD: 2.7657 % (at most 2.4), 19.4 mV at u_data_w1_h1.u_macro (261.191, 44.064)
+   OPEN  skew: 101.9 ps at SS over flops and macros (own check, routed SPEF)
+
+Sign-off's own extraction and timing meet hold everywhere, where the flow's extraction read -49.2 ps. Equivalence with the synthesized netlist, the RTL comparison, gate-level simulation of the bench on the final netlist, crossings, placement, grid, power and the constraint checks passed. The crossings check first failed for want of [[crossing]] entries for the two reset inputs, the three single-bit synchronizers and the two held BIST buses, which were then added with their reasons; ``signoff run --only crossings`` then passed.
+
+The power check ran the bench's virus test on the final netlist without cell delays (44,859 core cycles and 4,983 APB cycles in 50 us). Its per-instance table sums to 20.6 mW at the power corner: 10.3 mW in buffers and inverters (clock tree included), 4.6 mW in the 11,448 flops, 2.9 mW in other logic, 0.2 mW in the 567 clock gates and 2.5 mW in the macros' own Liberty figures. The IR check adds the macros' stated power (8 mW per data macro and 1.5 mW per tag macro), and the drop is largest at the eastern data macros. The map below is drawn by ``scripts/ir_map.py`` from the check's voltage table (1 um pixels, blue for no drop to red for 19.4 mV; black where no pin lies, over the macros and the keep-out). These power and IR figures rest on stated macro power and are estimates.
+
+.. image:: 07-full-pass/ir-vdd.png
+
 .. image:: 07-full-pass/density-grt.png

@@ -76,3 +76,13 @@ Every run of the flow that decided something, newest last. Slack is at SS with p
      - 14,428 markers at 70% of the first pass
      - 9,612
      - 06-restitch.rst
+   * - 07
+     - as run 04, placed at 45% density
+     - first pass of detailed route, fill, GDS, views and a sign-off run stopped in drc and routing (no ECO)
+     - +113.3 (routed, flow extraction)
+     - 0
+     - -49.2 at SS, -31.3 at FF (routed)
+     - 0
+     - 25,646 router markers
+     - 9,694
+     - 07-full-pass.rst

@@ -32,6 +32,36 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# clock-domain crossings between clk and pclk, and the two reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_locked_q", "u_apb_regs.result_ready", "u_apb_regs.run_request"]
+reason = "BIST handshake and lock status, each a single level through a two-flop l1d_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["rst_sync_n", "u_core_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["preset_sync_n", "u_apb_reset_sync.stage1"]
+reason = "APB reset, asserted asynchronously and released through u_apb_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.result_done", "u_apb_regs.result_fail"]
+to = ["u_apb_regs.status_done", "u_apb_regs.status_fail"]
+reason = "BIST result, written before result_ready rises and held until the next start; pclk loads it only while run_request and the synchronized result_ready (u_result_sync) are high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.run_inject"]
+to = ["bist_inject"]
+reason = "fault-inject mask, written with the request and held until the next start; clk loads it only in the first cycle of the synchronized run_request (u_request_sync)"
+
 [power]
 mode = "func"
 workload = "test=virus"

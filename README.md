@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after global route, run 07, 280 x 224 um](runs/07-full-pass/layout.png)
 
-The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees and a global route that meets setup and hold on estimated parasitics without overflow (run 07). Detailed routing leaves thousands of markers after its first pass, and the block is **not signed off**.
+The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees, a first detailed-route pass, fill, GDS and hand-off views (run 07), and a sign-off run on that layout ended most of its checks (see Sign-off run below). Detailed routing leaves about 25,000 markers after its first pass, and the block is **not signed off**.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ The block is in its first full pass. The RTL is frozen at full size (see RTL fre
 |---|---|---|---|
 | setup at SS, 1.111 ns | no negative slack | +2.8 ps after the tree, +0.2 ps after global route (estimates) | run 07 |
 | hold at SS and FF | no negative slack | +20.2 and +10.1 ps after global route, with 2,968 hold buffers (estimates) | run 07 |
-| setup and hold, routed and extracted, both modes | no negative slack | not run | |
+| setup and hold, routed and extracted, both modes | no negative slack | setup -19.5 ps at SS in func on 14 endpoints; hold met in both modes at SS, TT and FF | run 07, signoff `slack` |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus` |
@@ -24,7 +24,7 @@ The block is in its first full pass. The RTL is frozen at full size (see RTL fre
 | scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree | run 07, `scripts/check_scan.tcl` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
-| static IR drop at the virus power | at most 2.4% (16.8 mV) | not run | |
+| static IR drop at the virus power | at most 2.4% (16.8 mV) | 2.77% (19.4 mV) on VDD at `u_data_w1_h1` (estimate, macro power as stated) | run 07, signoff `ir` |
 | coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
@@ -35,6 +35,20 @@ The layout figures come from run 07 (runs/07-full-pass.rst), built from the RTL 
 The RTL is frozen at commit fc45869, the RTL of runs 04 to 07. From here on, an RTL change needs a reason from a report, a design-review finding or a failing test, named in its commit. Coverage (90% of lines and branches) runs in `make ci`.
 
 Detailed routing adds no cells, so the standard-cell area of run 07's global-route database is the routed one: 9,875.7 um2 with taps, and 33,624.2 um2 with the 12 macros. At 53% of the core less the 20 x 20 um keep-out, with the 2.16 um core margin, this gives a 5:4 die of 287.4 x 229.92 um (core 283.08 x 225.60 um). Its bumps, on a 50 um grid centred on the die with VDD and VSS alternating, stand at x = 43.7, 93.7, 143.7, 193.7 and 243.7 um and y = 14.96, 64.96, 114.96, 164.96 and 214.96 um, VDD where the column and row indices (from 0 at the south-west) add up to an even number. The VSS bump at (93.7, 114.96) is left out because its 20 um pad lies over the keep-out at (95.8, 114.96), which leaves 13 VDD and 11 VSS bumps. The runs so far use a 280 x 224 um die.
+
+## Sign-off run
+
+`make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record` was run on run 07's routed database (no ECO stage). It built fill, GDS and every hand-off view, and ran the own checks and `signoff run` with six jobs. The run was stopped after about 45 minutes with the DRC deck at 69 of 129 windows and the routing check still running, so the checks after them did not report and nothing was recorded. The checks that ended:
+
+| result | checks |
+|---|---|
+| pass | lock, design, bench, coverage, size, equiv, rtl, gatesim, crossings (after its entries were added, `--only crossings`), placement, macros, grid, antenna (the kit has no antenna rules), parasitics, corners, clocks, power, sdc, constrained, exceptions |
+| open | structure, lvs, electrical, slack, ir (figures in signoff/pending) |
+| own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share |
+| own check, open | skew, 101.9 ps at SS against 80 ps on the routed SPEF |
+| not ended | drc, routing, mutants, levels, goals, faults, record |
+
+The run printed "fail pending" on the checks that passed under a row of the old signoff/pending. Those rows are now gone. The IR map of that run (runs/07-full-pass/ir-vdd.png, drawn by `scripts/ir_map.py` from sign-off's voltage table) shows the drop rising from the west logic to the eastern data macros.
 
 ## Building and testing
 
@@ -60,12 +74,10 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Detailed routing, the ECO stage, fill, GDS, the views and the full sign-off have not completed on the full block, so most sign-off groups have not run and runs/signoff.csv does not exist yet.
-- After global route, clock-gate enables miss setup by up to 90 ps at SS, because each gate is clocked about 140 ps before the flops that launch its enable.
-- Hold misses 33 ps at FF after 9,078 hold buffers, and the placed cell count rose from 49,190 to 69,066. The worst hold paths end at scan inputs, on hops between flops of different clock groups.
-- Core-domain skew is 81.3 ps at SS against 80 ps after the tree of run 05 (129.5 ps in run 04, where a macro clock buffer sat on a delay buffer in front of a clock gate). Three macros sit only 3 to 10 ps ahead of their drivers instead of 30 to 40.
+- Detailed routing stops after its first pass, which takes 60 to 90 minutes and leaves about 25,000 markers, most of them end-of-line keep-out and shorts on M2 and M3 (run 07). Lower placement density and cell padding did not speed it, and the cause is not known yet.
+- The sign-off run on run 07 misses setup by 19.5 ps at SS, 37 slew limits, the IR limit (2.77% against 2.4%) and LVS (1,736 shorts), and lists 14 constant outputs and 19 unread inputs that are not yet under [[allow]]. Its DRC and routing checks had not ended when it was stopped, so there is no complete sign-off run and no runs/signoff.csv. The ECO stage has not run on a routed database.
+- Core-domain skew is 107.7 ps at SS against 80 ps after global route of run 07 (83.7 ps in run 06), from two `bist_mismatch` flops at 557 ps and an early predictor flop at 449 ps. Eleven of the 12 macros sit 12 to 27 ps ahead of their drivers at SS instead of 30 to 40 (the twelfth 34 ps), and the ECO stage, which moves them, has not yet run on a routed database.
 - Items that fail today are listed in signoff/pending with their figures.
-- The RTL is not frozen.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
 - Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants).
 - The reference model still allows any predictor state after reset, so the bench does not check the sweep's clear of the predictor. The four-state simulation does.
