@@ -83,7 +83,7 @@ With the flow's own extraction (OpenRCX, one set of rules for both corners) the 
 Sign-off on the routed database
 -------------------------------
 
-``make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record`` built fill (745,529 filler cells), the GDS (766,816 signal vias) and every hand-off view, and started ``signoff run`` with six jobs beside the own checks. The run was stopped before its DRC deck and routing check ended, so it wrote no report and no record. From its log:
+``make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record`` built fill (745,529 filler cells), the GDS (766,816 signal vias) and every hand-off view, and started ``signoff run`` with six jobs beside the own checks. The run was stopped before its DRC deck ended, so it wrote no report and no record. From its log:
 
 ::
 
@@ -95,6 +95,8 @@ Sign-off on the routed database
            fail shorts: 1736 shorts: l2_evict_data[11] to l2_evict_data[207], ...
    OPEN  ir           1 of 2 items passed, 1981 s
            fail drop/VDD: 2.7657 % (at most 2.4), 19.4 mV at u_data_w1_h1.u_macro (261.191, 44.064)
+   OPEN  routing      3 of 40 items passed, 2891 s
+           fail rules/Lef58EolKeepOut/M2: 8472
    OPEN  skew: 101.9 ps at SS over flops and macros (own check, routed SPEF)
 
 Sign-off's own extraction and timing meet hold everywhere, where the flow's extraction read -49.2 ps. Equivalence with the synthesized netlist, the RTL comparison, gate-level simulation of the bench on the final netlist, crossings, placement, grid, power and the constraint checks passed. The crossings check first failed for want of [[crossing]] entries for the two reset inputs, the three single-bit synchronizers and the two held BIST buses, which were then added with their reasons; ``signoff run --only crossings`` then passed.

@@ -38,15 +38,15 @@ Detailed routing adds no cells, so the standard-cell area of run 07's global-rou
 
 ## Sign-off run
 
-`make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record` was run on run 07's routed database (no ECO stage). It built fill, GDS and every hand-off view, and ran the own checks and `signoff run` with six jobs. The run was stopped after about 45 minutes with the DRC deck at 69 of 129 windows and the routing check still running, so the checks after them did not report and nothing was recorded. The checks that ended:
+`make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record` was run on run 07's routed database (no ECO stage). It built fill, GDS and every hand-off view, and ran the own checks and `signoff run` with six jobs. The run was stopped with the DRC deck at 107 of 129 windows, after about 55 minutes, so the checks after it did not report and nothing was recorded. The checks that ended:
 
 | result | checks |
 |---|---|
 | pass | lock, design, bench, coverage, size, equiv, rtl, gatesim, crossings (after its entries were added, `--only crossings`), placement, macros, grid, antenna (the kit has no antenna rules), parasitics, corners, clocks, power, sdc, constrained, exceptions |
-| open | structure, lvs, electrical, slack, ir (figures in signoff/pending) |
+| open | structure, lvs, electrical, slack, ir, routing (figures in signoff/pending) |
 | own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share |
 | own check, open | skew, 101.9 ps at SS against 80 ps on the routed SPEF |
-| not ended | drc, routing, mutants, levels, goals, faults, record |
+| not ended | drc, mutants, levels, goals, faults, record |
 
 The run printed "fail pending" on the checks that passed under a row of the old signoff/pending. Those rows are now gone. The IR map of that run (runs/07-full-pass/ir-vdd.png, drawn by `scripts/ir_map.py` from sign-off's voltage table) shows the drop rising from the west logic to the eastern data macros.
 
@@ -75,7 +75,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing stops after its first pass, which takes 60 to 90 minutes and leaves about 25,000 markers, most of them end-of-line keep-out and shorts on M2 and M3 (run 07). Lower placement density and cell padding did not speed it, and the cause is not known yet.
-- The sign-off run on run 07 misses setup by 19.5 ps at SS, 37 slew limits, the IR limit (2.77% against 2.4%) and LVS (1,736 shorts), and lists 14 constant outputs and 19 unread inputs that are not yet under [[allow]]. Its DRC and routing checks had not ended when it was stopped, so there is no complete sign-off run and no runs/signoff.csv. The ECO stage has not run on a routed database.
+- The sign-off run on run 07 misses setup by 19.5 ps at SS, 37 slew limits, the IR limit (2.77% against 2.4%) and LVS (1,736 shorts), fails 37 of 40 routing rule items, and lists 14 constant outputs and 19 unread inputs that are not yet under [[allow]]. Its DRC check had not ended when it was stopped, so there is no complete sign-off run and no runs/signoff.csv. The ECO stage has not run on a routed database.
 - Core-domain skew is 107.7 ps at SS against 80 ps after global route of run 07 (83.7 ps in run 06), from two `bist_mismatch` flops at 557 ps and an early predictor flop at 449 ps. Eleven of the 12 macros sit 12 to 27 ps ahead of their drivers at SS instead of 30 to 40 (the twelfth 34 ps), and the ECO stage, which moves them, has not yet run on a routed database.
 - Items that fail today are listed in signoff/pending with their figures.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
