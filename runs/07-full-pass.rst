@@ -83,7 +83,7 @@ With the flow's own extraction (OpenRCX, one set of rules for both corners) the 
 Sign-off on the routed database
 -------------------------------
 
-``make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record`` built fill (745,529 filler cells), the GDS (766,816 signal vias) and every hand-off view, and started ``signoff run`` with six jobs beside the own checks. The run was stopped before its DRC deck ended, so it wrote no report and no record. From its log:
+``make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record`` built fill (745,529 filler cells), the GDS (766,816 signal vias) and every hand-off view, and ran ``signoff run`` with six jobs beside the own checks, in 59 minutes. It ended with SIGNOFF FAIL and wrote runs/signoff.csv. From its log:
 
 ::
 
@@ -97,6 +97,8 @@ Sign-off on the routed database
            fail drop/VDD: 2.7657 % (at most 2.4), 19.4 mV at u_data_w1_h1.u_macro (261.191, 44.064)
    OPEN  routing      3 of 40 items passed, 2891 s
            fail rules/Lef58EolKeepOut/M2: 8472
+   OPEN  drc          3 of 20 items passed, 3518 s
+           fail rule/M4.AUX.3: 130 of 'M4 may not bend' at (175.40, 97.46) in l1d, ...
    OPEN  skew: 101.9 ps at SS over flops and macros (own check, routed SPEF)
 
 Sign-off's own extraction and timing meet hold everywhere, where the flow's extraction read -49.2 ps. Equivalence with the synthesized netlist, the RTL comparison, gate-level simulation of the bench on the final netlist, crossings, placement, grid, power and the constraint checks passed. The crossings check first failed for want of [[crossing]] entries for the two reset inputs, the three single-bit synchronizers and the two held BIST buses, which were then added with their reasons; ``signoff run --only crossings`` then passed.

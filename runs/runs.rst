@@ -78,11 +78,11 @@ Every run of the flow that decided something, newest last. Slack is at SS with p
      - 06-restitch.rst
    * - 07
      - as run 04, placed at 45% density
-     - first pass of detailed route, fill, GDS, views and a sign-off run stopped in drc and routing (no ECO)
+     - first pass of detailed route, fill, GDS, views and a full sign-off run (no ECO)
      - +113.3 (routed, flow extraction)
      - 0
      - -49.2 at SS, -31.3 at FF (routed)
      - 0
-     - 25,646 router markers
+     - 25,646 router markers; sign-off DRC 17 of 20 rule items fail
      - 9,694
      - 07-full-pass.rst

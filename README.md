@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after global route, run 07, 280 x 224 um](runs/07-full-pass/layout.png)
 
-The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees, a first detailed-route pass, fill, GDS and hand-off views (run 07), and a sign-off run on that layout ended most of its checks (see Sign-off run below). Detailed routing leaves about 25,000 markers after its first pass, and the block is **not signed off**.
+The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees, a first detailed-route pass, fill, GDS and hand-off views (run 07), and a full sign-off run on that layout (see Sign-off run below). Detailed routing leaves about 25,000 markers after its first pass, and the block is **not signed off**.
 
 ## Targets and results
 
@@ -38,17 +38,18 @@ Detailed routing adds no cells, so the standard-cell area of run 07's global-rou
 
 ## Sign-off run
 
-`make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record` was run on run 07's routed database (no ECO stage). It built fill, GDS and every hand-off view, and ran the own checks and `signoff run` with six jobs. The run was stopped with the DRC deck at 107 of 129 windows, after about 55 minutes, so the checks after it did not report and nothing was recorded. The checks that ended:
+`make signoff IN_DB=build/l1d/6_route.odb SIGNOFF_ARGS=--record` ran end to end on run 07's routed database (first detailed-route pass, no ECO stage). It built fill, GDS and every hand-off view, and ran the own checks and `signoff run` with six jobs (59 minutes). It ended with SIGNOFF FAIL and wrote runs/signoff.csv. The failed checks other than the open ones failed only because signoff/pending still held their "not built" rows, which are now gone.
 
 | result | checks |
 |---|---|
-| pass | lock, design, bench, coverage, size, equiv, rtl, gatesim, crossings (after its entries were added, `--only crossings`), placement, macros, grid, antenna (the kit has no antenna rules), parasitics, corners, clocks, power, sdc, constrained, exceptions |
-| open | structure, lvs, electrical, slack, ir, routing (figures in signoff/pending) |
-| own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share |
+| pass | lock, design, bench, coverage, mutants, size, equiv, rtl, gatesim, placement, macros, grid, antenna (the kit has no antenna rules), parasitics, corners, clocks, power, sdc, constrained, exceptions, goals; crossings on `--only crossings` after its entries were added |
+| open | structure, lvs, electrical, slack, ir, routing, drc (figures in signoff/pending) |
+| not applicable | levels, faults, frozen, rebuilt |
+| own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share, Liberty strip |
 | own check, open | skew, 101.9 ps at SS against 80 ps on the routed SPEF |
-| not ended | drc, mutants, levels, goals, faults, record |
+| own check, failed | floorplan: the check passed on the placement database, but IN_DB on make's command line reached its bad cases, and one crashed on the routed database. Run alone, `make check-floorplan` passes with its bad cases. |
 
-The run printed "fail pending" on the checks that passed under a row of the old signoff/pending. Those rows are now gone. The IR map of that run (runs/07-full-pass/ir-vdd.png, drawn by `scripts/ir_map.py` from sign-off's voltage table) shows the drop rising from the west logic to the eastern data macros.
+Figures of the run: setup -19.5 ps and hold +1.8 ps worst, 52,400 timed endpoints, 90.6 mW at the virus workload (estimate, macro power as stated), 9,694 um2 of standard cells, 878,787 um of wire. The IR map (runs/07-full-pass/ir-vdd.png, drawn by `scripts/ir_map.py` from sign-off's voltage table) shows the drop rising from the west logic to the eastern data macros.
 
 ## Building and testing
 
@@ -75,7 +76,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing stops after its first pass, which takes 60 to 90 minutes and leaves about 25,000 markers, most of them end-of-line keep-out and shorts on M2 and M3 (run 07). Lower placement density and cell padding did not speed it, and the cause is not known yet.
-- The sign-off run on run 07 misses setup by 19.5 ps at SS, 37 slew limits, the IR limit (2.77% against 2.4%) and LVS (1,736 shorts), fails 37 of 40 routing rule items, and lists 14 constant outputs and 19 unread inputs that are not yet under [[allow]]. Its DRC check had not ended when it was stopped, so there is no complete sign-off run and no runs/signoff.csv. The ECO stage has not run on a routed database.
+- The sign-off run on run 07 misses setup by 19.5 ps at SS, 37 slew limits, the IR limit (2.77% against 2.4%), LVS (1,736 shorts), 37 of 40 routing rule items and 17 of 20 DRC rule items, and lists 14 constant outputs and 19 unread inputs that are not yet under [[allow]]. The ECO stage has not run on a routed database.
 - Core-domain skew is 107.7 ps at SS against 80 ps after global route of run 07 (83.7 ps in run 06), from two `bist_mismatch` flops at 557 ps and an early predictor flop at 449 ps. Eleven of the 12 macros sit 12 to 27 ps ahead of their drivers at SS instead of 30 to 40 (the twelfth 34 ps), and the ECO stage, which moves them, has not yet run on a routed database.
 - Items that fail today are listed in signoff/pending with their figures.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
