@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Slack is at SS with placement parasitics unless a later stage is named. Area is standard cells without taps, in um2.
+Every run of the flow that decided something, newest last. The RTL is frozen at commit fc45869, the RTL of runs 04 to 07, and later RTL changes name their reason from a report, a design-review finding or a failing test. Slack is at SS with placement parasitics unless a later stage is named. Area is standard cells without taps, in um2.
 
 .. list-table::
    :header-rows: 1
