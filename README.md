@@ -28,7 +28,7 @@ The block is in its first full pass. The RTL is frozen at full size (see RTL fre
 | coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
-The layout figures come from run 07 (runs/07-full-pass.rst), built from the RTL of commit fc45869 with the scripts of commit eccd502, and from run 06 (runs/06-restitch.rst). The function figures come from the CI run of commit 37f206b. Timing figures rest on placement or global-route parasitics and on the macros' typical-only timing view, so they are estimates.
+The layout figures come from run 07 (runs/07-full-pass.rst): RTL of commit fc45869, placement to global route with the scripts of commit eccd502, detailed route with those of commit 5c9a59f, and the sign-off run described below with the configuration of commit 284194f (crossing entries of commit 023cede). Run 06 (runs/06-restitch.rst) gives the before figures. The function figures come from CI (coverage and mutants unchanged since commit 37f206b). Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
 
 ## RTL freeze
 
