@@ -14,10 +14,11 @@ proc dbu {microns} {
 }
 
 # die and core
-# the die is sized for 53% utilization: 280 um wide from the 8-entry netlist's
-# cell area plus the placement growth seen on the first placed run. The core is
-# inset by eight rows so that pins on the die edge stay clear of straps that end at the core.
-set die_width 280.0
+# the outline fixed at RTL freeze: a 5:4 die of 287.4 x 229.92 um, at which the
+# routed standard-cell area of the frozen RTL with the 12 macros fills 53% of the
+# core less the keep-out. The core is inset by eight rows so that pins on the die
+# edge stay clear of straps that end at the core.
+set die_width 287.4
 set die_height [expr {$die_width * 4 / 5}]
 set core_margin 2.16
 initialize_floorplan -site $site \
