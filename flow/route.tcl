@@ -8,6 +8,10 @@ set step_times {}
 # the router's result depends on its thread count, which is pinned here
 set_thread_count $route_thread_count
 
+# the router runs to its own end (64 iterations at most) and stops when no
+# marker is left; the later iterations are what removes the first one's markers
+set route_iterations 64
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 step detailed_route {
   detailed_route \
@@ -21,8 +25,8 @@ report_stage 6_route -extracted
 save_layout_image $reports_dir/6_route.png 0
 write_step_times $reports_dir/6_route_times.txt
 
-# a route with violations goes on to the ECO stage, whose detailed route
-# works on them again; the count stands in the reports
+# a route that leaves violations is not clean; the count stands in the
+# reports and sign-off's routing and drc checks judge it
 set channel [open $reports_dir/6_route_violations.txt w]
 puts $channel "violations after detailed route: $violations"
 close $channel
