@@ -32,47 +32,79 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/1_synth.v: flow/synth.tcl design.json $(RTL) $(SETTINGS) $(LIBS)
+# Stage reuse by content. Each stage depends on a stamp that holds the hashes
+# of its inputs (scripts, netlist, SDC, settings, libraries, the upstream
+# database) and the tool versions. The stamp is rewritten only when that
+# content changes, so a fresh checkout, whose files all have new dates, redoes
+# nothing, and a kept build/ is redone from the first stage whose inputs changed.
+STAMPS := $(BUILD)/stamps
+TOOL_VERSIONS := $(shell openroad -version 2>&1 | head -1; $(YOSYS) -V 2>&1 | head -1)
+LATE := flow/late.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS) $(SDC)
+
+STAGE_IN_1_synth := flow/synth.tcl design.json $(RTL) $(SETTINGS) $(LIBS)
+STAGE_IN_2_floorplan := $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS)
+STAGE_IN_3_pdn := $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/bumps.tcl $(SETTINGS)
+STAGE_IN_4_1_gplace := $(BUILD)/3_pdn.odb $(SDC) flow/gplace.tcl flow/scan.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS)
+STAGE_IN_4_place := $(BUILD)/4_1_gplace.odb $(SDC) flow/place.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS)
+STAGE_IN_5_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
+STAGE_IN_6_1_grt := $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
+STAGE_IN_6_route := $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
+STAGE_IN_6_2_eco := $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_grt 6_route 6_2_eco
+
+.PHONY: FORCE
+FORCE:
+
+# the stamp's prerequisites are built first; its recipe runs every time
+define stage_stamp
+$(STAMPS)/$(1).sum: $$(STAGE_IN_$(1)) FORCE
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_stamp,$(stage))))
+
+$(STAMPS)/%.sum:
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAGE_IN_$*) && echo "tools: $(TOOL_VERSIONS)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage $*: inputs changed, stage is redone"; fi
+
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sum
 	mkdir -p $(LOGS)
 	DESIGN_JSON=design.json TOP_PARAMETERS="$(TOP_PARAMETERS)" NETLIST=$@ \
 	$(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	NETLIST=$(BUILD)/1_synth.v OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/bumps.tcl $(SETTINGS)
+$(BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/3_pdn.log flow/pdn.tcl
 
-$(BUILD)/4_1_gplace.odb: $(BUILD)/3_pdn.odb $(SDC) flow/gplace.tcl flow/scan.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS)
+$(BUILD)/4_1_gplace.odb: $(STAMPS)/4_1_gplace.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	IN_DB=$(BUILD)/3_pdn.odb SDC=$(SDC) GPLACE_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/4_1_gplace.log flow/gplace.tcl
 
-$(BUILD)/4_place.odb: $(BUILD)/4_1_gplace.odb $(SDC) flow/place.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS)
+$(BUILD)/4_place.odb: $(STAMPS)/4_place.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	IN_DB=$(BUILD)/4_1_gplace.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
 
-LATE := flow/late.tcl flow/place_reports.tcl $(SETTINGS) $(LIBS) $(SDC)
-
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
+$(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sum
 	mkdir -p $(LOGS) $(REPORTS)
 	IN_DB=$(BUILD)/4_place.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 
-$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
+$(BUILD)/6_1_grt.odb: $(STAMPS)/6_1_grt.sum
 	IN_DB=$(BUILD)/5_cts.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_1_grt.log flow/grt.tcl
 
-$(BUILD)/6_route.odb: $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
+$(BUILD)/6_route.odb: $(STAMPS)/6_route.sum
 	IN_DB=$(BUILD)/6_1_grt.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl
 
-$(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
+$(BUILD)/6_2_eco.odb: $(STAMPS)/6_2_eco.sum
 	IN_DB=$(BUILD)/6_route.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_2_eco.log flow/eco.tcl
 

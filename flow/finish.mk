@@ -9,7 +9,13 @@ PYTHON_EXE ?= python3
 
 finish: $(FINAL).odb $(FINAL).gds
 
-$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_lvs.v &: $(ROUTED_DB) flow/finish.tcl flow/settings.tcl
+# fill and the GDS are redone by content too (see the stage stamps in the Makefile)
+STAGE_IN_7_final := $(ROUTED_DB) flow/finish.tcl flow/settings.tcl
+STAGE_IN_7_stream := $(FINAL).def flow/stream.py
+$(eval $(call stage_stamp,7_final))
+$(eval $(call stage_stamp,7_stream))
+
+$(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL)_lvs.v &: $(STAMPS)/7_final.sum
 	mkdir -p $(LOGS)
 	IN_DB=$(ROUTED_DB) OUT_DB=$(FINAL).odb $(OPENROAD) -log $(LOGS)/7_finish.log flow/finish.tcl
 
@@ -20,7 +26,7 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach flavor,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 # the kit ships no layout for the fakerams, so they stay empty cells
-$(FINAL).gds: $(FINAL).def flow/stream.py
+$(FINAL).gds: $(STAMPS)/7_stream.sum
 	mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/stream.py --def $(FINAL).def --top $(DESIGN) --out $@ \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
