@@ -96,3 +96,13 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 26,012 router markers; sign-off DRC 18 of 21 rule items fail, LVS 1,715 shorts
      - 9,700
      - 08-eco.rst
+   * - 09
+     - as run 08, on the 287.4 x 229.92 um outline, from an empty build/
+     - global route; detailed route to 64 iterations started
+     - +20.7 (global route)
+     - 0
+     - +17.4 at SS, +10.0 at FF (global route)
+     - 0
+     - see the run record
+     - 9,669
+     - 09-outline.rst
