@@ -378,7 +378,7 @@ The die is a 5:4 rectangle at 53% utilization, counted as standard cells (taps, 
 
 A core of 54,454 um2 inside a 5:4 die with the 2.16 um margin needs a die of 265.8 x 212.6 um (core 261.4 x 208.3 um). The 0.1 um2 per cell is a rough average of ASAP7 logic cells, and it undercounts this design, which has about 12,000 scan flops of 0.36 um2 (see Test). Those flops take about 4,400 um2 and the other 37,000 cells about 3,700 um2, so the cells need about 8,100 um2, and the same arithmetic gives a die of 279.7 x 223.8 um.
 
-The first trial die was 275 x 220 um, between the two estimates. Placement of the 8-entry netlist added about 2% of cells, so runs 04 to 07 use a die of 280 x 224 um, whose core of 275.68 x 219.68 um, less the keep-out, is 60,161 um2. The final outline is derived at RTL freeze from the routed standard-cell area, and every coordinate below scales with it.
+The first trial die was 275 x 220 um, between the two estimates. Placement of the 8-entry netlist added about 2% of cells, so runs 04 to 07 use a die of 280 x 224 um, whose core of 275.68 x 219.68 um, less the keep-out, is 60,161 um2. The final outline, derived at RTL freeze from the routed standard-cell area, is 287.4 x 229.92 um, and every coordinate below scales with it.
 
 Regions
 ~~~~~~~

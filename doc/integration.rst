@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The cache is delivered as one hard block, ``l1d``, hardened flat in ASAP7 with its 12 SRAM macros inside. The die of the current runs is 280 x 224 um, and the final outline follows from the routed standard-cell area at RTL freeze (see Architecture, section Floorplan). The load-store unit and the TLB connect on the west edge, the L2 on the east edge, and APB and scan on the south edge. Signals use M1 to M7, and M8 and M9 carry the block's power grid. The chip supplies power through bumps placed directly over the block.
+The cache is delivered as one hard block, ``l1d``, hardened flat in ASAP7 with its 12 SRAM macros inside. The die is 287.4 x 229.92 um, the outline fixed at RTL freeze from the routed standard-cell area (see Architecture, section Floorplan). The load-store unit and the TLB connect on the west edge, the L2 on the east edge, and APB and scan on the south edge. Signals use M1 to M7, and M8 and M9 carry the block's power grid. The chip supplies power through bumps placed directly over the block.
 
 Ports
 -----

@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route and the ECO stage, run 08, 280 x 224 um](runs/08-eco/layout-routed.png)
 
-The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below). The 8-entry design has scan chains, clock trees, one detailed-route pass, an ECO stage on the routed database, fill, GDS and hand-off views, and a full sign-off run on that layout (run 08, see Sign-off run below). Timing, slew, IR, structure and crossings pass sign-off. Detailed routing leaves about 26,000 markers after its first pass, so routing, DRC and LVS fail, and the block is **not signed off**.
+The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below), and the flow now builds the frozen outline of 287.4 x 229.92 um (run 09, global route, no overflow, +20.7 ps of setup at SS as an estimate). The layout figures below are still those of run 08 on the trial die of 280 x 224 um, the last layout that reached sign-off. The 8-entry design has scan chains, clock trees, one detailed-route pass, an ECO stage on the routed database, fill, GDS and hand-off views, and a full sign-off run on that layout (run 08, see Sign-off run below). Timing, slew, IR, structure and crossings pass sign-off. Detailed routing leaves about 26,000 markers after its first pass, so routing, DRC and LVS fail, and the block is **not signed off**.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ The layout figures come from run 08 (runs/08-eco.rst): RTL of commit fc45869, pl
 
 The RTL is frozen at commit fc45869, the RTL of runs 04 to 08. From here on, an RTL change needs a reason from a report, a design-review finding or a failing test, named in its commit. Coverage (90% of lines and branches) runs in `make ci`.
 
-Detailed routing and the ECO stage add no cells, so the standard-cell area after global route is the routed one: 9,875.7 um2 with taps in run 07, and 33,624.2 um2 with the 12 macros. At 53% of the core less the 20 x 20 um keep-out, with the 2.16 um core margin, this gives a 5:4 die of 287.4 x 229.92 um (core 283.08 x 225.60 um). Run 08, with its port buffers, has 9,881.3 um2 with taps (9,699.8 um2 without, sign-off's cell area) and 33,629.7 um2 with the macros, which is 53.0% of the same outline. Its bumps, on a 50 um grid centred on the die with VDD and VSS alternating, stand at x = 43.7, 93.7, 143.7, 193.7 and 243.7 um and y = 14.96, 64.96, 114.96, 164.96 and 214.96 um, VDD where the column and row indices (from 0 at the south-west) add up to an even number. The VSS bump at (93.7, 114.96) is left out because its 20 um pad lies over the keep-out at (95.8, 114.96), which leaves 13 VDD and 11 VSS bumps. The runs so far use a 280 x 224 um die.
+Detailed routing and the ECO stage add no cells, so the standard-cell area after global route is the routed one: 9,875.7 um2 with taps in run 07, and 33,624.2 um2 with the 12 macros. At 53% of the core less the 20 x 20 um keep-out, with the 2.16 um core margin, this gives a 5:4 die of 287.4 x 229.92 um (core 283.08 x 225.60 um). Run 08, with its port buffers, has 9,881.3 um2 with taps (9,699.8 um2 without, sign-off's cell area) and 33,629.7 um2 with the macros, which is 53.0% of the same outline. Its bumps, on a 50 um grid centred on the die with VDD and VSS alternating, stand at x = 43.7, 93.7, 143.7, 193.7 and 243.7 um and y = 14.96, 64.96, 114.96, 164.96 and 214.96 um, VDD where the column and row indices (from 0 at the south-west) add up to an even number. The VSS bump at (93.7, 114.96) is left out because its 20 um pad lies over the keep-out at (95.8, 114.96), which leaves 13 VDD and 11 VSS bumps. Runs 04 to 08 use a 280 x 224 um die, and run 09 onward the frozen outline, on which 9,668.7 um2 of standard cells without taps (33,641.9 um2 with taps and macros) fill 53% after global route (runs/09-outline.rst).
 
 ## Sign-off run
 
@@ -77,10 +77,12 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Detailed routing stops after its first pass, which takes about an hour on 12 threads and leaves about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 (runs 07 and 08). A second pass ran at a third of the first one's pace and was stopped. Lower placement density, cell padding, taking off the power grid above M2 or the clock nets' non-default rules, and moving global-route demand off M2 and M3 did not speed it, and the cause is not known. Routing, DRC and LVS fail on that layout (figures in signoff/pending).
-- A detailed route on a routed database routes every net again, so the ECO stage can only swap threshold flavours. Repairs that need new or moved cells (skew, macro clock leads) wait for a route that converges.
-- Core-domain skew is 109.0 ps at SS against 80 ps on the routed SPEF of run 08 (84.3 ps at FF). The latest flops are the `g_fill[1]` line-buffer branch and `beat_count[0]` (about 520 to 533 ps), the earliest pins the tag macros (424 to 435 ps, clocked ahead on purpose) and one flop on a high tree level. The data macros sit 3.5 to 25.9 ps ahead of their drivers at SS instead of 30 to 40.
+- Detailed routing has not yet run to its end. Run 08 stopped after the first iteration, which left about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 in the dense standard-cell areas (front end and mid channel), and a second iteration ran at a third of the first one's pace and was stopped. The machine has no swap, and the router's memory (32 to 36 GB) grows with the area routed. The route now runs up to 64 iterations, and run 09's route on the frozen outline is the first to try. Routing, DRC and LVS fail on run 08's layout (figures in signoff/pending).
+- A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Repairs that need new or moved cells (skew, macro clock leads) wait for a route that converges.
+- The clock tree is built with the method of run 08. The planned tree (gated and ungated branches balanced, the macro hookup inside the balance, the clock slew limit with margin in the tree builder) is not yet written. Core-domain skew is 109.0 ps at SS against 80 ps on the routed SPEF of run 08 (84.3 ps at FF). The latest flops are the `g_fill[1]` line-buffer branch and `beat_count[0]` (about 520 to 533 ps), the earliest pins the tag macros (424 to 435 ps, clocked ahead on purpose) and one flop on a high tree level. The data macros sit 3.5 to 25.9 ps ahead of their drivers at SS instead of 30 to 40.
 - One clock pin (`u_line_buffers.beat_data[248]`) slews at 61.4 ps at TT against 60 ps in run 08. Its driver is a BUFx12f with 11 sinks. The ECO stage leaves clock cells alone, so this pin stays over the limit.
+- The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
+- IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared.
 - Items that fail today are listed in signoff/pending with their figures.
 - The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
 - Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants).
