@@ -1,7 +1,7 @@
 Run 09: the frozen outline, stage reuse by content and the router studied
 ========================================================================
 
-Run 09 builds the frozen RTL (commit fc45869) from an empty build/ on the 5:4 outline of 287.4 x 229.92 um that the RTL freeze gave, with the flow of run 08 otherwise unchanged. Its detailed route may run up to 64 iterations. What changed against run 08:
+Run 09 builds the frozen RTL (commit fc45869) from an empty build/ on the 5:4 outline of 287.4 x 229.92 um that the RTL freeze gave, with the flow of run 08 otherwise unchanged. Its detailed route may run up to 64 iterations and was stopped in the third (see Detailed router). What changed against run 08:
 
 - The die is 287.4 x 229.92 um (flow/floorplan.tcl). The macro columns, spines, mid channel and keep-out at (95.8, 114.96) follow from the die size in the floorplan script. The floorplan check passes on the placed database, and the pdn stage wrote the feed points of 24 bumps, 13 VDD and 11 VSS, to signoff/l1d.bumps.toml.
 - Each stage is redone by the content of its inputs. A stamp per stage holds the hashes of its scripts, netlist, SDC, settings, libraries and upstream database and the tool versions, and make rebuilds a stage only when its stamp changes (see Stage reuse below).
@@ -52,7 +52,45 @@ The machine has no swap space (``free`` reports 0), so run 08's first iteration 
 
 Run 08's first iteration left 26,012 markers. By type they are mostly on M2: 8,646 end-of-line keep-outs, 2,872 rechecks, 2,347 shorts and 1,655 end-of-line spacings, with 1,487 spacings on M3. By region, from the marker coordinates against the floorplan, 10,774 lie in the front end west of the keep-out, 10,682 in the mid channel, 1,794 and 1,273 in the two way-mux spines, 1,022 in the tag column and 61 over macros. The markers therefore lie in the dense standard-cell areas, at pin access on M2 and M3, and not at the macro pin walls. The route used 877 mm of wire, 276 mm on M3 and 175 mm on M2, and 767,557 vias, of which 463,000 are M2 to M3.
 
-The router's first iteration rips up and routes every net, and so do the next ones in the installed router's schedule before it turns to the regions with markers, so a second iteration of about the first one's length was expected. Run 08's second iteration was stopped at its first 10%. Whether the later iterations converge is the question that run 09's route answers, and its log is read iteration by iteration (markers, elapsed time, peak memory).
+The router's first iteration rips up and routes every net, and so do the next ones in the installed router's schedule before it turns to the regions with markers, so a second iteration of about the first one's length was expected. Run 08's second iteration was stopped at its first 10%. Run 09's route, on 12 threads with nothing else of weight beside it, was read iteration by iteration from the router's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers at its end
+     - elapsed
+     - CPU time
+     - peak memory
+   * - 0
+     - 25,622
+     - 25:08
+     - 4:48:52
+     - 35.1 GB
+   * - 1
+     - 4,148
+     - 35:00
+     - 6:43:31
+     - 38.6 GB
+   * - 2
+     - 3,024 at 50%
+     - 12:30 to 50%
+     - not reached
+     - 37.0 GB so far
+
+The first iteration leaves the same kinds of markers as in run 08 (8,538 end-of-line keep-outs, 3,030 rechecks and 2,287 shorts on M2, 1,666 spacings on M3) in half the time and CPU time. The second removes 84% of them:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     85      0     42      0      3      0      6
+   EOL                  0    352      0     46      0     37      0      4      0      0      0
+   Metal Spacing       12    120      0    560      0     95      0     16      0      3      0
+   Recheck              5    350      0    256      0     30      0      0      0      0      0
+   Short                0    161      5     72      1     35      0      3      0      1      0
+   eolKeepOut           0   1512      0    165      0    147      0     21      0      3      0
+
+The route was stopped in the third iteration, at 3,024 markers, so that the machine was free for other work, and no routed database was written. The trend shows a route that converges: each iteration after the first works only where markers are left, and their count falls by a factor of six and then keeps falling. Whether run 08's first iteration took twice as long because of the trials that ran beside it, or because of its smaller die, was not established. The peak of 38.6 GB leaves about 9 GB for anything else on this machine.
 
 ECO stage and incremental routing
 ---------------------------------
@@ -89,4 +127,4 @@ The bundle of about 200 um along the mid channel is the roughly 120 request addr
 Not run
 -------
 
-The clock-tree plan of the review (gated and ungated branches balanced, the macro hookup inside the balance, the clock slew limit in the tree builder), the setup and hold margins for the converged route, the ECO stage, fill, GDS, views, IR and sign-off were not run on this outline. The tree is run 08's method on the new placement.
+The clock-tree plan of the review (gated and ungated branches balanced, the macro hookup inside the balance, the clock slew limit in the tree builder), the setup and hold margins for the converged route, the ECO stage, fill, GDS, views, IR and sign-off were not run on this outline. The tree is run 08's method on the new placement. The detailed route was not run to its end.

@@ -98,11 +98,11 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 08-eco.rst
    * - 09
      - as run 08, on the 287.4 x 229.92 um outline, from an empty build/
-     - global route; detailed route to 64 iterations started
+     - detailed route stopped in its third iteration
      - +20.7 (global route)
      - 0
      - +17.4 at SS, +10.0 at FF (global route)
      - 0
-     - see the run record
+     - router markers 25,622, 4,148 and 3,024 (third iteration at 50%)
      - 9,669
      - 09-outline.rst

@@ -77,7 +77,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Detailed routing has not yet run to its end. Run 08 stopped after the first iteration, which left about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 in the dense standard-cell areas (front end and mid channel), and a second iteration ran at a third of the first one's pace and was stopped. The machine has no swap, and the router's memory (32 to 36 GB) grows with the area routed. The route now runs up to 64 iterations, and run 09's route on the frozen outline is the first to try. Routing, DRC and LVS fail on run 08's layout (figures in signoff/pending).
+- Detailed routing has not yet run to its end. Run 08 stopped after the first iteration, which left about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 in the dense standard-cell areas (front end and mid channel), and a second iteration ran at a third of the first one's pace and was stopped. The machine has no swap, and the router's memory (32 to 36 GB) grows with the area routed. The route now runs up to 64 iterations. On the frozen outline (run 09) the first iteration took 25 minutes and left 25,622 markers, the second took 35 minutes and left 4,148, and the third had 3,024 at its half-way point when it was stopped, with a peak of 38.6 GB on 12 threads. A full route is therefore expected to converge, but none has yet run to its end. Routing, DRC and LVS fail on run 08's layout (figures in signoff/pending).
 - A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Repairs that need new or moved cells (skew, macro clock leads) wait for a route that converges.
 - The clock tree is built with the method of run 08. The planned tree (gated and ungated branches balanced, the macro hookup inside the balance, the clock slew limit with margin in the tree builder) is not yet written. Core-domain skew is 109.0 ps at SS against 80 ps on the routed SPEF of run 08 (84.3 ps at FF). The latest flops are the `g_fill[1]` line-buffer branch and `beat_count[0]` (about 520 to 533 ps), the earliest pins the tag macros (424 to 435 ps, clocked ahead on purpose) and one flop on a high tree level. The data macros sit 3.5 to 25.9 ps ahead of their drivers at SS instead of 30 to 40.
 - One clock pin (`u_line_buffers.beat_data[248]`) slews at 61.4 ps at TT against 60 ps in run 08. Its driver is a BUFx12f with 11 sinks. The ECO stage leaves clock cells alone, so this pin stays over the limit.
