@@ -66,14 +66,22 @@ Data has two values per line. A store makes its own copy ``New`` and every other
    * - reach
      - covers for an invalidate that waits for a received fill, a miss that waits for its writeback, a read held on a busy line, an invalidate credit that arrives before the writeback beats are applied, a read for store of a read-only copy, and interleaved fill beats
 
-The model leaves out addresses, halves and byte lanes, the store buffer, resets and the initial credit grant (it starts with all credits granted), and request credits above 2.
+The model leaves out addresses, halves and byte lanes, the store buffer, resets and the initial credit grant (it starts with all credits granted), and request credits above 2. A fill is written at any time after both beats and its victim's eviction, and either buffer may go first, so the RTL's choice of the buffer a cycle ahead, oldest first, is one of the orders checked. Ready and the drain choice do not appear in this model.
 
 Pipeline model
 --------------
 
-Each firing of the rule ``cycle`` is one clock cycle of the pipeline. In that cycle the core may present a request, which is accepted when ``ls_req_ready`` is high, and its predicted color is either right or wrong. The macro slot (S1) has exactly one owner, in the order of the architecture, section Slot owners: the replay, then the held and the skid access, then a new request, and in a slot announced by ``ls_req_ready`` low the cycle before, the fill write, the eviction read, the invalidate lookup and removal, the forced drain and the reissue of a parked access. An access reads all tags and the data of its half in S1. S2 compares the tags, checks the color, matches the store buffer, sets the dirty bit of a store hit and writes or merges the store's entry. S3 forwards from the entry matched in S2. S4 and the response register only add a fixed delay and are left out.
+Each firing of the rule ``cycle`` is one clock cycle of the pipeline. In that cycle the core may present a request, which is accepted when ``ls_req_ready`` is high, and its predicted color is either right or wrong. The macro slot (S1) has exactly one owner, in the order of the architecture, section Slot owners: the replay, then the held and the skid access, then a new request, and in any other slot the fill write, the eviction read, the invalidate lookup and removal, the forced drain and the reissue of a parked access. An access reads all tags and the data of its half in S1. S2 compares the tags, checks the color, matches the store buffer, sets the dirty bit of a store hit and writes or merges the store's entry. S3 forwards from the entry matched in S2. S4 and the response register only add a fixed delay and are left out.
 
-A wrong color found in S2 makes the access replay in the macro slot of the same cycle. The access that was in S1 is held, the request accepted in the same cycle goes to the skid register, and both reissue with the color of their own page number. A drain writes one half of one way, beside an access to the other half or in a slot without an owner. A forced drain takes an announced slot when the buffer holds ``DRAIN_THRESHOLD`` entries or when an invalidate, an eviction or a victim choice waits for an entry (S1). A drained entry stays matchable for one more cycle, and a store that meets it merges and makes it pending again (R4). Invalidates and eviction reads wait for the pending entries of their line or way (R3). The eviction read clears the victim's valid bit (S2). A miss waits until no eviction buffer holds its line (S3). An invalidate waits while a fill of its line holds received beats (S4). A store to a read-only line refills the same way (S5). Misses and accesses behind them park and are reissued in request order per line.
+A wrong color found in S2 makes the access replay in the macro slot of the same cycle. The access that was in S1 is held, the request accepted in the same cycle goes to the skid register, and both reissue with the color of their own page number. A drain writes one half of one way, beside an access to the other half or in a slot without an owner. A forced drain keeps the slot free of other internal owners when the buffer holds ``DRAIN_THRESHOLD`` entries or when an invalidate, an eviction or a victim choice waits for an entry (S1). A drained entry stays matchable for one more cycle, and a store that meets it merges and makes it pending again (R4). Invalidates and eviction reads wait for the pending entries of their line or way (R3). The eviction read clears the victim's valid bit (S2). A miss waits until no eviction buffer holds its line (S3). An invalidate waits while a fill of its line holds received beats (S4). A store to a read-only line refills the same way (S5). Misses and accesses behind them park and are reissued in request order per line.
+
+Three decisions are made a cycle ahead from registers, as the Microarchitecture chapter describes them in sections Response queue and ready, Store buffer and Fill buffers.
+
+``ls_req_ready`` for the next cycle is computed from the state alone. A request is assumed in every cycle in which ``ls_req_ready`` is high, and it is counted as a store. The window (the accesses in S1, S2 and the held and skid registers, without reissues) plus the assumed request must stay below ``WINDOW``, the window plus the parked accesses plus the assumed request below ``INFLIGHT``, and the entries in use plus the stores in S1, S2 (counted both at the start and at the end of the cycle), the held and skid registers and the assumed request below ``ENTRIES``. A parked store is reissued only when that count plus one, taken in the cycle before, is below ``ENTRIES``. ``ls_req_ready`` also falls while an internal owner waits for a slot, unless only one waits and the next slot is free anyway.
+
+The drain of a cycle is chosen in the cycle before, once for each half that the next access may read. The choice is made from the entries pending at the start of that cycle, less the entry draining in it and the entry that the store in S2 matches. Needed entries come first, then entries of the other half. Between two candidates of one rank the choice is left open. In the drain cycle a window access selects the choice for its half, and in any other slot either choice may be taken. The drain then runs only when its half is free, and a replay or a fill write chosen for the slot cancels it. The forced-drain request is a register set from the state at the start of the cycle before.
+
+A fill that is ready to write is given the slot of the next cycle only when ``ls_req_ready`` is low and no held, skid or new access is waiting. Until then it keeps the eviction read, the invalidate and the reissue out of the slot, which stays free for a drain. A replay can still take the chosen slot, and the fill is then chosen again.
 
 The L2 side acts between cycles. It serves a read at any time, except while an invalidate of that line is in progress, sends the two beats at any time, takes writeback beats at any time, and sends an invalidate of a line it gave to the cache, only after the last beat of an earlier fill of that line. The victim of a miss is chosen in any cycle, among the ways without pending entries.
 
@@ -86,11 +94,11 @@ The L2 side acts between cycles. It serves a read at any time, except while an i
    * - sets, ways, lines, halves
      - 1, 2, 2 (A and B), 2
    * - store buffer
-     - ``ENTRIES`` 2, ``DRAIN_THRESHOLD`` 2
+     - ``ENTRIES`` 3, ``DRAIN_THRESHOLD`` 3
    * - fill and eviction buffers
      - 1 and 1
    * - accesses in flight
-     - ``INFLIGHT`` 3, counting S1, S2, held, skid and parked accesses
+     - ``WINDOW`` 3 for S1, S2, held and skid accesses, ``INFLIGHT`` 3 with the parked accesses
    * - data
      - one tracked byte (line A, half 0, byte 0) of one bit; a store to that half-line writes either the tracked byte or the other byte
 
@@ -111,16 +119,18 @@ Tracking one byte is enough because the rules treat every line, half and byte al
    * - latency
      - an access is delayed at most once (a second hold, skid or replay of one access fails); a held or skid access never meets a new request in S1; the store buffer never overflows
    * - deadlock
-     - a store-buffer entry that an invalidate, an eviction or a victim choice waits for drains within ``STARVE_LIMIT`` (6) cycles whatever the core sends; the core can go quiet at any time, after which the L2 sends no more invalidates, and the Murphi deadlock check then fails any state that cannot move on
+     - a store-buffer entry that an invalidate, an eviction or a victim choice waits for drains within ``STARVE_LIMIT`` (16) cycles whatever the core sends; the core can go quiet at any time, after which the L2 sends no more invalidates, and the Murphi deadlock check then fails any state that cannot move on
    * - reach
      - covers for a replay with a held and a skid access, a needed entry below the drain threshold, a full store buffer, a load that forwards from a drained entry, an invalidate waiting for a received fill, a miss waiting for its writeback, a read for store of a read-only copy, a store waiting for the eviction of its line, and an eviction read that does the removal of an invalidate
 
 Rumur's own liveness check proved only about 600 states a second at this size, so the deadlock check uses the quiet core instead.
 
-The run was cut down to finish within five minutes, so the model leaves out the following. Line B is accessed only in half 0 and always with the right color, and the L2 invalidates only line A. Predictor training and late page numbers are not modeled (a held or skid access always has its page number). BIST, resets, the sweep and the response queue are left out, and ``ls_resp_ready`` is always high. Credits are not counted here (the message model covers them), and the L2 serves a read only when no invalidate of that line is in progress. The deadlock check finds states that cannot move, but not a cycle of states that never completes (a livelock). With line B in both halves and with wrong colors, the run had explored 8.1 million states when it reached 300 seconds. With only those two cuts and both lines invalidated, it finished with 7.1 million states in 231 seconds, which leaves too little margin on a loaded machine.
+The run was cut down to finish within five minutes, so the model leaves out the following. Line B is accessed only in half 0, only loads of line A half 0 come with a wrong color, and the L2 invalidates only line A. Predictor training and late page numbers are not modeled (a held or skid access always has its page number). BIST, resets, the sweep and the response queue are left out, and ``ls_resp_ready`` is always high, so the response counter plays no part in ``ls_req_ready``. The eviction read's store-buffer check is taken from the current cycle, not registered a cycle ahead as in the RTL. The model has one fill buffer, so the choice between two ready buffers is not checked here. With ``ENTRIES`` 3 and line B in half 0 only, the three half-lines of the model fit in the buffer together, so the overflow assertion can no longer fail in this model. The reservation is still reached through the cover of a full buffer and through the reissue room (P4), and the overflow of P2 is left to its bench case. Credits are not counted here (the message model covers them), and the L2 serves a read only when no invalidate of that line is in progress. The deadlock check finds states that cannot move, but not a cycle of states that never completes (a livelock). With the three registered decisions in place and wrong colors allowed on every access of line A, the run had explored 17 million states when it reached 300 seconds. With stores also kept to the right color, it passed with 8,026,700 states in 286 seconds, which leaves too little margin on a loaded machine.
 
 Results
 -------
+
+The passing runs were made with ``make -C model THREADS=2`` and the failing ones with ``make -k -C model THREADS=2 broken``, with the build folder set by ``BUILD``. The message model did not change, so its two runs stand for both versions of the pipeline model. The first version decided ``ls_req_ready`` from the cycle's own request and chose the drain and the fill write in their own cycle.
 
 .. list-table::
    :header-rows: 1
@@ -134,35 +144,45 @@ Results
    * - ``l2_link_credits1``
      - 114,347
      - 649,735
-     - 5
+     - 4
      - no error, all covers hit
    * - ``l2_link_credits2``
      - 195,519
      - 1,078,299
-     - 10
+     - 7
      - no error, all covers hit
    * - ``pipeline``
-     - 3,776,780
-     - 13,286,199
-     - 125
+     - 6,747,148
+     - 21,490,636
+     - 234
      - no error, all covers hit
    * - ``l2_link_no_s3``
-     - 4,165
-     - 17,314
+     - 5,740
+     - 25,218
      - 0
      - fails: read overtakes the writeback of its line
    * - ``pipeline_no_s3``
-     - 1,296,576
-     - 3,910,417
-     - 37
+     - 2,013,033
+     - 5,313,082
+     - 61
+     - fails: read overtakes the writeback of its line
+   * - ``pipeline``, first version
+     - 3,776,780
+     - 13,286,199
+     - 86
+     - no error, all covers hit
+   * - ``pipeline_no_s3``, first version
+     - 931,717
+     - 2,899,539
+     - 17
      - fails: read overtakes the writeback of its line
 
-The whole of ``make -C model`` took 3 min 1 s with compilation, and ``make -k -C model broken`` 1 min 3 s. An earlier run of the same three passing models took 7, 9 and 101 seconds, so the time depends on the load of the machine. With two threads the number of states explored before an error differs from run to run.
+The run of the present pipeline model took 4 min 0 s with compilation, and ``make -k -C model broken`` 1 min 11 s. With the first version, ``make -C model`` took 1 min 55 s and the broken target 29 s. The pipeline run now uses 234 of the 300 seconds, which leaves little margin on a loaded machine. With two threads the number of states explored before an error differs from run to run.
 
 Findings
 --------
 
-These counterexamples came from the models as first written. Each fix is now in the models, and the rules that the RTL and the L2 must follow are collected under Decisions.
+M1 to M3 and P1 to P3 came from the models as first written, and P4 and P5 from the pipeline model once ready, the drain and the fill write were decided a cycle ahead as in the RTL. Each fix is now in the models, and the rules that the RTL and the L2 must follow are collected under Decisions.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +209,17 @@ These counterexamples came from the models as first written. Each fix is now in 
    * - P3
      - A store to A reads the tags in the cycle in which A's way is chosen as the victim of a miss on B, and reaches S2 in the cycle of the eviction read of that way. Judged from the tags after the eviction read, the store writes an entry into a line that is leaving.
      - S2 decides from the flops as they were at the start of its cycle, and a store to a victim line parks from the cycle after the victim choice until the eviction read is done. The valid bit cleared by the eviction read (S2) is not enough on its own.
+   * - P4
+     - With ``ENTRIES`` 2, a store that parked behind an invalidate is never reissued once the core goes quiet. With an empty buffer the assumed request already makes the count 1, so the count plus one never falls below 2, and ``ls_req_ready`` stays high because a reissue that has no room does not wait for a slot.
+     - The reservation as built needs a depth of at least 3, which the specified 8 to 18 meet. The model now runs with ``ENTRIES`` 3.
+   * - P5
+     - A needed entry of A half 1 waits while loads of A half 1 take the slot beside it, and every store to A half 1 in S2, parked or replayed, takes the entry out of the next cycle's drain choice. Limits of 6 and 12 cycles fail.
+     - None needed. The delay is bounded, because every such store parks and ``ls_req_ready`` falls when the parked accesses fill the room. A limit of 16 passes.
 
 Rules confirmed by removal
 --------------------------
 
-Each rule of the specification that the pipeline model implements was deleted in turn by a ``sed`` patch in scratch, and the model rerun with one thread, which finds a shortest trace. Every removal was found, except each half of R3 taken alone.
+Each rule of the specification that the pipeline model implements was deleted in turn by a ``sed`` patch in scratch, and the model rerun with one thread, which finds a shortest trace. These runs were made before ready, the drain choice and the fill write were registered, and they have not been repeated on the present model. Every removal was found, except each half of R3 taken alone.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +299,10 @@ Pipeline:
 - Every S2 decision (park, hit, merge, allocation, dirty bit) uses the flops and the macro outputs as they were at the start of the cycle. A tag written by the slot owner of the same cycle is not seen.
 - A line is being evicted from the cycle after its way is chosen as a victim until the eviction read of that way. A store to it parks in that time (P3). Every valid victim, clean or dirty, gets an eviction-read slot, which writes valid 0 and, for a dirty line, fills an eviction buffer.
 - An invalidate takes a lookup slot and then a removal slot, which is an eviction read of the matched way. An eviction read of the same way done first completes the removal (P1).
-- ``ls_req_ready`` is low while the entries in use plus the stores in S1, S2 and the held and skid registers reach ``STORE_BUFFER_ENTRIES``. A parked store is reissued only under the same condition (P2).
+- ``ls_req_ready`` is computed from state, with a store assumed in every cycle in which it is high. It is low while the entries in use plus the stores in S1, S2 and the held and skid registers plus that store reach ``STORE_BUFFER_ENTRIES`` (P2). A parked store is reissued only when the count of the cycle before plus one is below the depth, so the depth must be at least 3 (P4).
 - A drained entry stays matchable through the cycle after its drain write and is free at the end of that cycle. A store that matches it, or an entry being drained in the same cycle, merges and leaves the entry pending. An entry can be allocated again in the cycle in which it becomes free.
-- Drains run only beside an access (new, held, skid, replayed or reissued) to the other half, or in a slot without an owner, never beside a fill write, an eviction read or an invalidate.
-- A needed entry takes announced slots below the fill write, the eviction read and the invalidate and above the reissue. In the model it is drained in the seventh cycle at the latest after it became needed (a limit of 5 cycles fails and 6 passes).
+- Drains run only beside an access (new, held, skid or reissued) to the other half, or in a slot without an owner, never beside a fill write, an eviction read or an invalidate. The drain is chosen in the cycle before, and a replay or a fill write chosen for the slot cancels it.
+- A needed entry is chosen first, and its forced-drain request ranks below the fill write, the eviction read and the invalidate and above the reissue. In the model it drains within 16 cycles after it became needed, and a limit of 12 fails (P5). Before the drain choice was registered, a limit of 6 passed and 5 failed.
 - Parked accesses are reissued in announced slots, one at a time, the oldest eligible first, and in request order within a line. The next reissue waits until the previous one has left S2, and a reissued access that misses again keeps its place.
 - The victim is any way without pending entries. The model leaves the choice and its cycle open, so pseudo-LRU and any way of preferring invalid ways are covered.
 - The victim skip and the eviction read's wait for pending entries of its way each suffice alone. The RTL keeps both.

@@ -1,8 +1,9 @@
 const
-  ENTRIES: 2;
-  DRAIN_THRESHOLD: 2;
+  ENTRIES: 3;
+  DRAIN_THRESHOLD: 3;
   INFLIGHT: 3;
-  STARVE_LIMIT: 6;
+  WINDOW: 3;
+  STARVE_LIMIT: 16;
 
 type
   Line: 0..1;
@@ -60,6 +61,12 @@ type
 
   StoreBuffer: array [Line] of array [Half] of StoreEntry;
 
+  Pick: record
+    valid: boolean;
+    line: Line;
+    half: Half;
+  end;
+
 var
   tag: array [Way] of record
     valid: boolean;
@@ -108,8 +115,13 @@ var
   end;
   parked_count: 0..INFLIGHT;
 
+  -- drain choice for an access to either half, made in the cycle before
+  pick: array [Half] of Pick;
+  force: boolean;
+
   ready: boolean;
-  announced: boolean;
+  reissue_room: boolean;
+  fill_slot: boolean;
   quiet: boolean;
 
   memory: boolean;
@@ -155,15 +167,31 @@ begin
     & !fill.busy & !evict.busy & inv.state = Idle & Count(Free) = 4;
 end;
 
--- entries in use plus the stores that may still need one
-function Reserved(): 0..8;
-var n: 0..8;
+function IsStore(valid: boolean; a: Access): boolean;
 begin
-  n := 4 - Count(Free);
-  if s1.valid & s1.access.kind != Load then n := n + 1; endif;
-  if held.valid & held.access.kind != Load then n := n + 1; endif;
-  if skid.valid & skid.access.kind != Load then n := n + 1; endif;
-  if s2.valid & s2.access.kind != Load then n := n + 1; endif;
+  return valid & a.kind != Load;
+end;
+
+-- accesses that are accepted and have not yet passed s2
+function WindowCount(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  if s1.valid then n := n + 1; endif;
+  if held.valid then n := n + 1; endif;
+  if skid.valid then n := n + 1; endif;
+  if s2.valid & !s2.access.reissue then n := n + 1; endif;
+  return n;
+end;
+
+function StoresAhead(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  if IsStore(s1.valid, s1.access) then n := n + 1; endif;
+  if IsStore(held.valid, held.access) then n := n + 1; endif;
+  if IsStore(skid.valid, skid.access) then n := n + 1; endif;
+  if IsStore(s2.valid, s2.access) then n := n + 1; endif;
   return n;
 end;
 
@@ -225,13 +253,6 @@ begin
   return exists x: Line do exists h: Half do Needed(x, h) endexists endexists;
 end;
 
-function DrainForced(): boolean;
-begin
-  return Count(Free) <= 4 - DRAIN_THRESHOLD
-    | AnyNeeded()
-    ;
-end;
-
 -- parked accesses
 
 function Eligible(i: ParkSlot): boolean;
@@ -244,7 +265,7 @@ begin
     & !Filling(x)
     & (Present(x) | !fill.busy)
     & (parked[i].access.kind != Load
-       -> !Invalidating(x) & !Evicting(x) & Reserved() < ENTRIES);
+       -> !Invalidating(x) & !Evicting(x) & reissue_room);
 end;
 
 function Issued(): boolean;
@@ -285,36 +306,44 @@ begin
     & (dirty[inv.way] -> !evict.busy);
 end;
 
-function DrainReady(): boolean;
-begin
-  return DrainForced() & Count(Pending) > 0;
-end;
-
 function ReissueReady(): boolean;
 begin
   return !Issued() & exists i: ParkSlot do Eligible(i) endexists;
 end;
 
+-- a ready fill takes only the slot chosen for it in the cycle before, and
+-- keeps the lower owners out until then; a forced drain leaves the slot empty
 function InternalOwner(): Owner;
 begin
-  if FillReady() then return FillWrite; endif;
+  if fill_slot then return FillWrite; endif;
+  if FillReady() then return Empty; endif;
   if EvictReady() then return EvictRead; endif;
   if LookupReady() then return InvalidateLookup; endif;
   if RemoveReady() then return InvalidateRemove; endif;
-  if DrainReady() then return ForcedDrain; endif;
+  if force then return ForcedDrain; endif;
   if ReissueReady() then return Reissue; endif;
   return Empty;
 end;
 
--- the internal owners take only a slot announced by ls_req_ready low
 function SlotOwner(): Owner;
 begin
   if s2.valid & !s2.access.right then return Replay; endif;
   if held.valid then return Held; endif;
   if skid.valid then return Skid; endif;
   if s1.valid then return Request; endif;
-  if announced then return InternalOwner(); endif;
-  return Empty;
+  return InternalOwner();
+end;
+
+function IsWindow(o: Owner): boolean;
+begin
+  return o = Held | o = Skid | o = Request;
+end;
+
+-- the half that selects a pick is known only for a window access
+function PickOpen(): boolean;
+begin
+  return !IsWindow(SlotOwner()) & pick[0].valid
+    & !(pick[0].line = pick[1].line & pick[0].half = pick[1].half);
 end;
 
 function IsAccess(o: Owner): boolean;
@@ -337,17 +366,6 @@ begin
     error "slot owner is not an access";
   endswitch;
   return a;
-end;
-
-function InFlight(): 0..7;
-var n: 0..7;
-begin
-  n := parked_count;
-  if s1.valid then n := n + 1; endif;
-  if held.valid then n := n + 1; endif;
-  if skid.valid then n := n + 1; endif;
-  if s2.valid & !s2.access.reissue then n := n + 1; endif;
-  return n;
 end;
 
 -- value that a later reader of the tracked byte would see
@@ -486,23 +504,39 @@ end;
 -- one clock cycle
 
 ruleset present: boolean; kind: Kind; line: Line; half: Half; right: boolean;
-        second: boolean do
+        second: boolean; select: Half do
 rule "cycle"
   (present -> ready & (kind = StoreOther -> Tracked(line, half)))
   & (!present -> kind = Load & line = 0 & half = 0 & right)
   & (second -> Count(Pending) > 1)
+  & (select = 1 -> PickOpen())
   & (present -> !quiet)
-  -- line B only in half 0 and with the right color, to keep the run short
-  & (present & line = 1 -> half = 0 & right)
+  -- line B only in half 0, and wrong colors only for loads of line A half 0,
+  -- to keep the run short
+  & (present & line = 1 -> half = 0)
+  & (present & !right -> kind = Load & line = 0 & half = 0)
 ==>
 var
   owner: Owner;
   replay: boolean;
-  any_needed: boolean;
-  skip: boolean;
+  needed: array [Line] of array [Half] of boolean;
+  candidate: boolean;
+  rank: 0..3;
+  best: 0..3;
+  chosen: Pick;
   dl: Line;
   dh: Half;
   drain: boolean;
+  owners: 0..5;
+  next_free: boolean;
+  announce: boolean;
+  fill_open: boolean;
+  used: 0..4;
+  stored: boolean;
+  window: 0..4;
+  assumed: 0..1;
+  claim: 0..12;
+  ready_next: boolean;
   fill_free: boolean;
   room: boolean;
   park: boolean;
@@ -519,27 +553,48 @@ begin
   owner := SlotOwner();
   replay := owner = Replay;
   if IsAccess(owner) then slot := SlotAccess(owner); endif;
-  any_needed := AnyNeeded();
 
-  -- a drain runs beside an access to the other half, in an empty slot, or
-  -- in a forced-drain slot, which takes a needed entry first; the choice
-  -- between two candidates is left open
-  drain := false;
-  skip := second;
+  -- owners still waiting after this slot
+  owners := 0;
+  fill_open := FillReady() & owner != FillWrite;
+  if fill_open then owners := owners + 1; endif;
+  if (EvictReady() | RemoveReady()) & owner != EvictRead & owner != InvalidateRemove then
+    owners := owners + 1;
+  endif;
+  if LookupReady() & owner != InvalidateLookup then owners := owners + 1; endif;
+  if ReissueReady() & owner != Reissue then owners := owners + 1; endif;
+
+  -- state at the start of the cycle for the registered decisions
   for x: Line do
     for h: Half do
-      if entry[x][h].state = Pending
-         & (IsAccess(owner) & h != slot.half
-            | owner = Empty
-            | owner = ForcedDrain & (Needed(x, h) | !any_needed))
-         & (!drain | skip) then
-        if drain then skip := false; endif;
-        drain := true;
-        dl := x;
-        dh := h;
-      endif;
+      needed[x][h] := Needed(x, h);
     endfor;
   endfor;
+  used := 4 - Count(Free);
+  stored := IsStore(s2.valid, s2.access);
+  window := WindowCount();
+
+  -- the drain chosen in the cycle before runs beside an access to the other
+  -- half or in a slot without an owner; a replay or a chosen fill write cancels it
+  if IsWindow(owner) then
+    chosen := pick[slot.half];
+  else
+    chosen := pick[select];
+  endif;
+  drain := false;
+  if chosen.valid & !fill_slot & !replay then
+    if IsAccess(owner) then
+      drain := chosen.half != slot.half;
+    else
+      drain := owner = Empty | owner = ForcedDrain;
+    endif;
+  endif;
+  if drain then
+    dl := chosen.line;
+    dh := chosen.half;
+    assert entry[dl][dh].state = Pending "drain of an entry that is not pending";
+  endif;
+  if force & !drain then owners := owners + 1; endif;
   fill_free := !fill.busy;
   room := Count(Pending) < ENTRIES;
   before := entry;
@@ -620,6 +675,7 @@ begin
       s1.valid := false;
     endif;
   case FillWrite:
+    assert FillReady() "fill write without a ready fill";
     for w: Way do
       assert !(tag[w].valid & tag[w].line = fill.line) "fill writes a second copy of a line";
     endfor;
@@ -752,6 +808,59 @@ begin
   s2 := next_s2;
   s3 := next_s3;
 
+  -- drain choice for the next cycle, from the entries at the start of this
+  -- one, less the entry draining now and the entry that the s2 store may merge into
+  force := false;
+  for ah: Half do
+    undefine pick[ah];
+    pick[ah].valid := false;
+    best := 0;
+    for x: Line do
+      for h: Half do
+        candidate := before[x][h].state = Pending;
+        if drain then
+          if x = dl & h = dh then candidate := false; endif;
+        endif;
+        if stored then
+          if x = a.line & h = a.half then candidate := false; endif;
+        endif;
+        if candidate then
+          if needed[x][h] then
+            rank := 3;
+            force := true;
+          elsif h != ah then
+            rank := 2;
+          else
+            rank := 1;
+          endif;
+          if used >= DRAIN_THRESHOLD then force := true; endif;
+          if rank > best | rank = best & second then
+            best := rank;
+            pick[ah].valid := true;
+            pick[ah].line := x;
+            pick[ah].half := h;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+
+  -- ls_req_ready for the next cycle, from state alone; a request is assumed
+  -- in every cycle with ready high and counted as a store, and the request
+  -- of this cycle is not yet in s1
+  assumed := 0;
+  if ready then assumed := 1; endif;
+  claim := used + StoresAhead() + assumed;
+  if stored then claim := claim + 1; endif;
+  next_free := !ready & !s1.valid & !held.valid & !skid.valid;
+  announce := owners > 0 & !(next_free & owners = 1);
+  ready_next := WindowCount() + assumed < WINDOW
+    & parked_count + window + assumed < INFLIGHT
+    & claim < ENTRIES
+    & !announce;
+  reissue_room := claim + 1 < ENTRIES;
+  fill_slot := fill_open & next_free;
+
   -- s0
   if present then
     incoming.kind := kind;
@@ -781,10 +890,7 @@ begin
   endif;
 
 
-  -- ls_req_ready for the next cycle
-  announced := !ready & !s1.valid & !held.valid & !skid.valid & !(s2.valid & !s2.access.right);
-  ready := !replay & InternalOwner() = Empty & InFlight() < INFLIGHT
-    & Reserved() < ENTRIES;
+  ready := ready_next;
 
   if AnyNeeded() then
     assert starve < STARVE_LIMIT "needed store-buffer entry never drains";
@@ -909,8 +1015,14 @@ begin
   s3.valid := false;
   undefine parked;
   parked_count := 0;
+  for h: Half do
+    undefine pick[h];
+    pick[h].valid := false;
+  endfor;
+  force := false;
   ready := true;
-  announced := false;
+  reissue_room := false;
+  fill_slot := false;
   quiet := false;
   memory := false;
   performed := false;
