@@ -15,7 +15,7 @@ Testbench
    * - file
      - contents
    * - ``tb/l1d_tb.sv``
-     - top module ``l1d_tb``: clocks, resets, the instance ``dut``, the APB master, the per-cycle step of the models, watchdogs and the twelve runs
+     - top module ``l1d_tb``: clocks, resets, the instance ``dut``, the APB master, the per-cycle step of the models, watchdogs and the runs
    * - ``tb/l1d_ref_model.sv``
      - package ``l1d_ref_pkg``: the reference model (L2 memory, the view of this core, accesses in flight, the predictor and the latency figures) and the error report
    * - ``tb/l1d_core_model.sv``
@@ -27,7 +27,7 @@ Testbench
    * - ``tb/models/``
      - simulation models of ``fakeram7_256x256``, ``fakeram7_256x32`` and ``ICGx1_ASAP7_75t_R`` written from their pin lists, for local runs only. The macro models return scrambled data in a cycle after ``ce_in`` was low. Sign-off uses its own models.
    * - ``tb/run.sh``
-     - builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and the bench files, and runs all twelve runs with their verdicts and times
+     - builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and the bench files, and runs every run with its verdict and time
 
 The models step once per rising edge of ``clk`` in a fixed order (load-store side, then L2 side), so that every run is repeatable from its seed. A run fails when no access is accepted or answered for 4,000 cycles while accesses are in flight, and when it exceeds its cycle budget.
 
@@ -55,7 +55,7 @@ Each accepted access takes one page number, in request order. ``tlb_ready`` must
 Predictor and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The model keeps, for each of the 512 predictor entries, the set of {color, hysteresis} states the entry can hold, starting from all eight after a core reset. Each access trains its entry with the color of its page number. The write is taken to land between two and four cycles after the request handshake, or up to four cycles after a late page number, and until it has certainly landed both the old and the new state stay possible. A faulting access may or may not train. A second training by an access reissued after a miss is not modelled, so the runs that measure latency change the color of a PC only on lines that hit.
+The model keeps, for each of the 512 predictor entries, the set of {color, hysteresis} states the entry can hold, starting from color 0 with the hysteresis bit clear after each core reset, the state that the sweep leaves. Each access trains its entry with the color of its page number. The write is taken to land between two and four cycles after the request handshake, or up to four cycles after a late page number, and until it has certainly landed both the old and the new state stay possible. A faulting access may or may not train. A second training by an access reissued after a miss is not modelled, so the runs that measure latency change the color of a PC only on lines that hit.
 
 At acceptance an access is classed as predicted right when every possible state gives its color, and as predicted wrong when none does. Latency is counted from the request handshake to the response handshake for accesses that the run marks as hits, whose page number came in the next cycle and whose response was never held back by ``ls_resp_ready``. Such a hit is held for one cycle only when one of the two accesses accepted just before it replays, so the model marks it as possibly held when either of them was not classed as predicted right or faulted. A held access is reissued with the color of its own page number, so a possibly held access that was predicted wrong may also take 5 cycles.
 
@@ -171,6 +171,65 @@ The S4 sequence fills four ways of seven sets with dirty lines, withholds evicti
 
 R8 to R10 concern the power grid, hold repair and placement density, and are covered by the flow.
 
+Directed cases
+--------------
+
+Five runs drive the counterexamples of the protocol models (Protocol models, section Findings) and one overlap of invalidates as short sequences of their own. Each prints the number of times it reached its situation as a ``FIGURE`` and fails when that number is below the bound in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 8 8
+
+   * - run
+     - sequence
+     - checks
+     - hits
+     - bound
+   * - ``+test=m1``
+     - eight rounds: a dirty line A is the victim of a miss, eviction credits are withheld after beat 0, and A is invalidated (half with the other core's write) before beat 1. The L2 model applies writeback beats 12 cycles after it takes them.
+     - the L2 model applies every queued beat before it acts on an invalidate credit, the credit follows beat 1, one writeback of A, final L2 image
+     - 8
+     - 8
+   * - ``+test=m2``
+     - eight rounds: load A, store A (read for store), and invalidate A as soon as the L2 takes the read, which is ready 3 cycles later
+     - no fill beat of A while its invalidate waits for its credit, one read for store of A, loads of A after
+     - 8
+     - 8
+   * - ``+test=m3``
+     - eight rounds of two misses whose fills send the first beat of each buffer before either second beat, in four buffer orders, at the grant of 4
+     - both fills complete, 4 plus the beats sent in fill credits after each round
+     - 8
+     - 8
+   * - ``+test=p2``
+     - six rounds: a store to B in one half, two to A in that half and one to A in the other, then 4 to 9 stores to other half-lines of the first half, one per cycle
+     - no store lost, at most nine new entries of one half accepted back to back (one entry may drain beside the other-half store)
+     - 17
+     - 6
+   * - ``+test=invalidate_overlap``
+     - 24 pairs of invalidates of dirty, clean and read-only lines, the second sent 0 to 23 cycles after the first
+     - both invalidates complete, both lines read again, final L2 image
+     - 2
+     - 2
+
+Three plusargs break the L2 model to show that the cases fail. ``+l2_credit_before_writeback`` lets the L2 act on an invalidate credit before its queued writeback beats, ``+l2_serve_during_invalidate`` lets it serve a read of a line that it is invalidating, and ``+l2_fill_grant=N`` makes it use only N of the fill credits granted at reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - result
+   * - ``l1d_tb +test=m1 +l2_credit_before_writeback``
+     - fails: L2 acts on the invalidate credit of line 0000bb814 before applying its writeback beat 0
+   * - ``l1d_tb +test=m2 +l2_serve_during_invalidate``
+     - fails: fill beat of line 0000c8028 sent while its invalidate waits for its credit
+   * - ``l1d_tb +test=m3 +l2_fill_grant=2``
+     - fails: no access accepted or answered for 4000 cycles with 2 in flight
+   * - ``l1d_tb +test=m3 +l2_fill_grant=3``
+     - passes, as the message model predicts
+
+The pipeline counterexamples P1 and P3 and the late page number that takes a slot chosen for a fill write have no directed case yet.
+
 Running
 -------
 
@@ -250,15 +309,67 @@ The runs below were made with ``tb/run.sh`` on the complete RTL (store buffer of
      - 47,419
      - 3.9
 
-The twelve runs took 22.3 s together, with other jobs running on the machine. Every run also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
+The twelve runs of the first set took 22.3 s together, with other jobs running on the machine. With the five directed runs and the runs ``victim`` and ``predictor_reset``, ``sh tb/run.sh`` passed all nineteen in about 15 s (m1 0.11 s, m2 0.05 s, m3 0.05 s, p2 0.12 s, invalidate_overlap 0.20 s, victim 0.77 s, predictor_reset 0.09 s). The first twelve runs also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
 
 Mutants
 -------
 
-The mutant check of sign-off runs the twelve runs on each drawn mutant. A store that merges into an entry marked urgent instead of waiting is caught by ``+test=evict``. The store stream keeps that entry pending, so the miss that waits for it is answered only after the stream ends.
+The mutant check of sign-off runs every run of the bench on each drawn mutant. A store that merges into an entry marked urgent instead of waiting is caught by ``+test=evict``. The store stream keeps that entry pending, so the miss that waits for it is answered only after the stream ends.
 
-Some changes cannot be seen at the ports, or change only what the Interface chapter leaves open, and those mutants survive any bench:
+Victim choice
+~~~~~~~~~~~~~
 
-- A BIST comparator stuck at no mismatch. ``FAIL`` is the comparison result XORed with ``INJECT``, and with working macros the comparison never mismatches, so only a faulty macro would show the change. Such a fault would have to be forced inside ``dut``, which the bench does not do.
-- An inverted clock at the clock gate of one set of the replacement state. The set then loads at the falling edge the same value that it would load at the next rising edge, and reads in between take the staged value through the bypass.
-- The half bit of one store-buffer entry dropped from the drain choice. That entry then waits for an empty or announced slot instead of draining beside a request for the other half. Only the timing of drains and of ``ls_req_ready`` can change, and the Interface chapter leaves the drain order open.
+The Interface chapter names tree pseudo-LRU and the skipping of ways with pending store-buffer entries, but leaves open which events update the tree, its state after reset and the choice among invalid ways. The reference model therefore predicts the victim from the Microarchitecture chapter (Victim choice, and the event table under Replacement and dirty state). It keeps the lines of each set by way, takes the first invalid way, and otherwise takes the way not touched last in the pair not touched last. Every hit and every fill touches its way, and the sweep after a core reset empties every set.
+
+``+test=victim`` uses this model on two neighbouring sets of each of the 16 groups of sets (sets 16g + 5 and 16g + 6). Each wave offers at most one access to each set, back to back, and ends with the store buffer drained, so no way is blocked when a set misses. Four waves of stores fill the ways. Then 12 rounds of one to four waves of loads and stores to random resident lines are each followed by a wave of store misses, and every order of touches of the four ways of two sets is followed by a miss. Every line is stored to, so every victim is dirty and shows itself as a writeback. The run checks that each miss writes back exactly the predicted line and that no other line is written back.
+
+The check cannot see the order of the ways themselves, only which line leaves. A clean victim sends no message and would only be seen when its line misses again, and the run does not test victims in a set with blocked ways, because the model does not track store-buffer drains.
+
+Predictor after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+The Interface chapter states that the sweep after a core reset clears every predictor entry to color 0 with the hysteresis bit clear. The reference model starts every entry in that state after each core reset instead of allowing all eight states, so every measured hit after a reset is classed as predicted right or wrong from a cleared entry. ``+test=predictor_reset`` trains 64 PCs twice to color 2, which sets their hysteresis bits, resets the core, loads one line of each color from another PC, and then loads from each trained PC once, three cycles apart, to lines of colors 0 to 3. A load of color 0 must hit in 5 cycles and the others in 6, and no access may be left undecided.
+
+Results
+~~~~~~~
+
+The mutants below were made by hand in a copy of ``rtl/`` and run with every run of the bench from the project root, for example::
+
+  L1D_TB_RTL="$(ls mutant/rtl/*.sv)" L1D_TB_RUNS="victim predictor_reset bist virus hits replay stores evict invalidate credits drain random:1 reset_core reset_apb" tb/run.sh
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - mutant
+     - result
+     - runs that fail
+   * - predictor clear of the sweep removed (``l1d_color_pred``)
+     - killed
+     - ``predictor_reset`` only
+   * - pseudo-LRU touch of ways 0 and 1 with the leaf bit inverted (``l1d_tag_match``)
+     - killed
+     - ``victim``, ``stores``, ``evict``
+   * - inverted clock at the clock gate of the group register of sets 0 to 15
+     - killed
+     - ``victim``, ``bist``, ``evict``, ``random``, ``reset_core``, ``reset_apb``
+   * - state flops of set 5 loaded on the falling edge of their gated clock
+     - killed
+     - ``victim``, ``bist``
+   * - inverted clock at the clock gate of set 5
+     - survives
+     - none
+   * - BIST comparator of the way 0 tag macro stuck at no mismatch
+     - survives
+     - none
+   * - store-buffer entry 3 left out of both halves of the drain choice
+     - survives
+     - none
+
+Three mutants survive any bench that keeps to the ports:
+
+- A BIST comparator stuck at no mismatch. ``l1d_bist`` forms ``FAIL`` as the comparison result XORed with ``INJECT`` after the comparator, so ``INJECT`` sets exactly the ``FAIL`` bits that the Registers section of the Interface chapter asks for, whether or not the comparator works. ``+test=bist`` checks ``FAIL`` equal to ``INJECT`` on each macro alone, on all of them and on none, with ``PASS`` set only for none, and this holds on the mutant. With working macros the comparison never mismatches, so only a faulty macro would show the change, and the bench does not force faults inside ``dut``. An ``INJECT`` that inverted the expected data at the comparators, as the Registers section describes it, would make this mutant visible.
+- An inverted clock at the clock gate of one set of the replacement state. The gate's latch then takes the enable while ``clk`` is high, and the set loads at the falling edge the value that it would load at the next rising edge. Reads in between take the staged value through the bypass, so the victim choice does not change and ``+test=victim`` passes.
+- The half bit of one store-buffer entry dropped from the drain choice. That entry then waits for an empty or announced slot instead of draining beside a request for the other half. Only the timing of drains and of ``ls_req_ready`` can change, and the Interface chapter leaves the drain order open. On the mutant, ``+test=virus`` takes 21,452 cycles instead of 21,451 and every run passes.
+
+On the unchanged RTL the same command passed all 14 runs in 13.8 s, with ``+test=victim`` taking 15,247 cycles (0.8 s) and ``+test=predictor_reset`` 1,689 cycles (0.1 s), both on a shared machine.

@@ -51,6 +51,13 @@ package l1d_l2_pkg;
     longint     sent_cycle;
   } l2_invalidate_t;
 
+  typedef struct {
+    bit [33:0]  line;
+    bit         beat;
+    bit [255:0] data;
+    longint     due;
+  } l2_beat_t;
+
   localparam byte ABSENT = 0;
   localparam byte SHARED = 1;
   localparam byte OWNED  = 2;
@@ -75,6 +82,11 @@ package l1d_l2_pkg;
     int  invalidate_per_mille;
     int  other_write_percent;
     bit  checks_on;
+    int  writeback_delay;
+    int  fill_grant = 4;
+    int  beat_plan[$];
+    bit  credit_before_writeback;
+    bit  serve_during_invalidate;
 
     // link state
     bit             in_reset = 1;
@@ -99,6 +111,7 @@ package l1d_l2_pkg;
     l2_invalidate_t invalidates_out[$];
     bit             writeback_open;
     bit [33:0]      writeback_line;
+    l2_beat_t       writeback_queue[$];
     byte            directory[bit [33:0]];
     l2_drive_t      drive;
 
@@ -115,6 +128,7 @@ package l1d_l2_pkg;
     longint         requests_total;
     longint         writeback_beats_total;
     longint         lost_fills;
+    longint         writebacks_before_credit;
 
     function new(l1d_ref_model model);
       this.model = model;
@@ -146,13 +160,18 @@ package l1d_l2_pkg;
       invalidates_out.delete();
       invalidate_queue.delete();
       writeback_open = 0;
+      writeback_queue.delete();
       directory.delete();
       drive = '{default: '0};
     endfunction
 
     function bit line_busy(bit [33:0] line);
-      foreach (invalidates_out[k])
-        if (invalidates_out[k].line == line)
+      if (!serve_during_invalidate)
+        foreach (invalidates_out[k])
+          if (invalidates_out[k].line == line)
+            return 1;
+      foreach (writeback_queue[k])
+        if (writeback_queue[k].line == line)
           return 1;
       return stalled_lines.exists(line);
     endfunction
@@ -213,7 +232,7 @@ package l1d_l2_pkg;
 
     function bit quiet();
       return invalidate_queue.size() == 0 && invalidates_out.size() == 0 && requests.size() == 0 &&
-             !fills[0].active && !fills[1].active && !writeback_open;
+             !fills[0].active && !fills[1].active && !writeback_open && writeback_queue.size() == 0;
     endfunction
 
     // credits owed at the end of a run
@@ -268,9 +287,13 @@ package l1d_l2_pkg;
       if (drive.inv_valid)
         invalidates_sent++;
 
+      apply_writebacks(0);
+
+      // a grant below 4 keeps the first credits of the reset grant back
       if (sample.fill_credit) begin
         fill_credit_pulses++;
-        fill_credits++;
+        if (fill_credit_pulses > 4 - fill_grant)
+          fill_credits++;
         if (fill_credit_pulses > 4 + fill_beats_sent)
           bench_fail($sformatf("fill credit %0d returned for %0d beats sent (4 granted at reset)", fill_credit_pulses,
                                fill_beats_sent));
@@ -283,8 +306,11 @@ package l1d_l2_pkg;
                                invalidate_credit_pulses, invalidates_sent));
         else
           invalidate_credits++;
-        if (invalidate_credit_pulses > 2 && invalidates_out.size() > 0)
+        if (invalidate_credit_pulses > 2 && invalidates_out.size() > 0) begin
+          if (!credit_before_writeback)
+            apply_writebacks(1);
           complete_invalidate();
+        end
       end
 
       if (sample.req_valid)
@@ -390,7 +416,10 @@ package l1d_l2_pkg;
                                sample.evict_addr, writeback_line));
         writeback_open = 0;
       end
-      model.l2_write_half(sample.evict_addr, sample.evict_beat, sample.evict_data);
+      if (writeback_delay == 0)
+        model.l2_write_half(sample.evict_addr, sample.evict_beat, sample.evict_data);
+      else
+        writeback_queue.push_back('{sample.evict_addr, sample.evict_beat, sample.evict_data, cycle + writeback_delay});
 
       if (sample.evict_beat == 1) begin
         directory[sample.evict_addr] = ABSENT;
@@ -403,10 +432,26 @@ package l1d_l2_pkg;
       end
     endfunction
 
+    // beats received but not yet written into the L2 image
+    function void apply_writebacks(bit all);
+      while (writeback_queue.size() > 0 && (all || writeback_queue[0].due <= cycle)) begin
+        l2_beat_t entry = writeback_queue.pop_front();
+        model.l2_write_half(entry.line, entry.beat, entry.data);
+      end
+    endfunction
+
     function void complete_invalidate();
       l2_invalidate_t entry = invalidates_out.pop_front();
       if (writeback_open && writeback_line == entry.line)
         bench_fail($sformatf("invalidate of line %h completed between its writeback beats", entry.line));
+      foreach (writeback_queue[k])
+        if (writeback_queue[k].line == entry.line) begin
+          bench_fail($sformatf("L2 acts on the invalidate credit of line %h before applying its writeback beat %0d",
+                               entry.line, writeback_queue[k].beat));
+          break;
+        end
+      if (model.writeback_cycle.exists(entry.line) && model.writeback_cycle[entry.line] >= entry.sent_cycle)
+        writebacks_before_credit++;
       directory[entry.line] = ABSENT;
       if (entry.other_write) begin
         model.other_core_write(entry.line, entry.data, entry.mask);
@@ -440,7 +485,14 @@ package l1d_l2_pkg;
       bit beat;
       if (fill_credits == 0 || (beat_gap_percent > 0 && random_percent(beat_gap_percent)))
         return;
-      if (fills[0].active && fills[1].active)
+
+      // a planned order of buffers, set once both fills have started
+      if (beat_plan.size() > 0) begin
+        buffer = beat_plan[0];
+        if (!fills[buffer].active)
+          return;
+        void'(beat_plan.pop_front());
+      end else if (fills[0].active && fills[1].active)
         buffer = random_range(0, 1);
       else if (fills[0].active)
         buffer = 0;

@@ -149,6 +149,8 @@ package l1d_ref_pkg;
     bit         presented_store;
     bit [33:0]  presented_line;
 
+    // the sweep after a core reset leaves color 0 with the hysteresis bit clear in every entry
+    localparam bit [7:0] PREDICTOR_CLEARED = 8'h01;
     bit [7:0]   predictor_states[512];
     training_t  trainings[512][$];
 
@@ -176,7 +178,7 @@ package l1d_ref_pkg;
       last_resp_ready_low = -1;
       last_replay_candidate = -10;
       foreach (predictor_states[i])
-        predictor_states[i] = 8'hff;
+        predictor_states[i] = PREDICTOR_CLEARED;
     endfunction
 
     // memories
@@ -470,9 +472,10 @@ package l1d_ref_pkg;
       foreach (id_busy[i])
         id_busy[i] = 0;
       foreach (predictor_states[i]) begin
-        predictor_states[i] = 8'hff;
+        predictor_states[i] = PREDICTOR_CLEARED;
         trainings[i].delete();
       end
+      replacement_reset();
     endfunction
 
     // predictor: each entry is tracked as the set of {color, hysteresis} states it may hold
@@ -521,6 +524,56 @@ package l1d_ref_pkg;
       if (!colors[color])
         return COLOR_WRONG;
       return COLOR_UNKNOWN;
+    endfunction
+
+    // replacement: the lines of each set by way, and the tree pseudo-lru as the last way touched in each pair
+    // and the pair touched last. Only runs that keep every way of a set unblocked at each miss may use it.
+    bit [33:0]  replacement_line[bit [7:0]][4];
+    bit [3:0]   replacement_valid[bit [7:0]];
+    bit [1:0]   replacement_last_pair[bit [7:0]];
+    bit [1:0]   replacement_last_way[bit [7:0]][2];
+
+    function void replacement_reset();
+      replacement_line.delete();
+      replacement_valid.delete();
+      replacement_last_pair.delete();
+      replacement_last_way.delete();
+    endfunction
+
+    function void replacement_touch(bit [7:0] set, int way);
+      replacement_last_pair[set] = 2'(way / 2);
+      replacement_last_way[set][way / 2] = 2'(way);
+    endfunction
+
+    // the first invalid way, else the way that the pseudo-lru tree points to
+    function int replacement_victim(bit [7:0] set);
+      int pair;
+      if (!replacement_valid.exists(set))
+        replacement_valid[set] = '0;
+      for (int way = 0; way < 4; way++)
+        if (!replacement_valid[set][way])
+          return way;
+      pair = 1 - int'(replacement_last_pair[set]);
+      return 2 * pair + (replacement_last_way[set][pair] == 2 * pair ? 1 : 0);
+    endfunction
+
+    // one access that passed S2 alone in its set; returns 1 with the line it evicts when it misses on a full set
+    function bit replacement_access(bit [33:0] line, output bit [33:0] evicted);
+      bit [7:0] set = line[7:0];
+      int       way;
+      if (!replacement_valid.exists(set))
+        replacement_valid[set] = '0;
+      for (way = 0; way < 4; way++)
+        if (replacement_valid[set][way] && replacement_line[set][way] == line) begin
+          replacement_touch(set, way);
+          return 0;
+        end
+      way = replacement_victim(set);
+      replacement_access = replacement_valid[set][way];
+      evicted = replacement_line[set][way];
+      replacement_line[set][way] = line;
+      replacement_valid[set][way] = 1'b1;
+      replacement_touch(set, way);
     endfunction
 
     // final state: after the flush every line the core touched is in the L2

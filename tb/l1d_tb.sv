@@ -1568,6 +1568,416 @@ module l1d_tb;
     finish_test();
   endtask
 
+  // victim choice against the pseudo-lru of the reference model. Each wave offers at most one access to each set
+  // and ends with the store buffer drained, so that no way is blocked when a set misses. Every line is stored to,
+  // so each eviction shows its victim as a writeback.
+  bit [7:0] victim_sets[$];
+
+  task automatic victim_wave(bit [33:0] lines[$], bit store_all, string what);
+    bit [33:0] expected[bit [33:0]];
+    bit [33:0] evicted;
+    int        logged;
+    int        seen[bit [33:0]];
+
+    logged = l2.writeback_log.size();
+    foreach (lines[k]) begin
+      if (model.replacement_access(lines[k], evicted))
+        expected[evicted] = lines[k];
+      if (store_all || random_percent(50))
+        void'(issue(store({lines[k], 6'(8 * random_range(0, 7))}, 2'd3, random_data())));
+      else
+        void'(issue(load({lines[k], 6'(8 * random_range(0, 7))})));
+    end
+    wait_idle(what);
+    wait_l2_quiet(what);
+    tick(30);
+
+    // every predicted victim written back once, and no other line
+    for (int k = logged; k < l2.writeback_log.size(); k++) begin
+      bit [33:0] line = l2.writeback_log[k];
+      seen[line] = seen.exists(line) ? seen[line] + 1 : 1;
+      if (!expected.exists(line))
+        bench_fail($sformatf("%s: line %h of set %0d written back, the pseudo-LRU victim is another line", what,
+                             line, line[7:0]));
+    end
+    foreach (expected[line])
+      if (!seen.exists(line))
+        bench_fail($sformatf("%s: miss on line %h did not evict line %h, the pseudo-LRU victim of set %0d", what,
+                             expected[line], line, line[7:0]));
+      else if (seen[line] > 1)
+        bench_fail($sformatf("%s: line %h written back %0d times", what, line, seen[line]));
+  endtask
+
+  task automatic test_victim();
+    bit [33:0] lines[$];
+    bit [25:0] next_line_tag[bit [7:0]];
+    int        order[4];
+
+    cycle_limit = 90000;
+    l2.fill_delay_min = 4;
+    l2.fill_delay_max = 12;
+    reset_both();
+
+    // two neighbouring sets of every group of 16, so that back-to-back updates meet in one group register
+    victim_sets.delete();
+    for (int group = 0; group < 16; group++) begin
+      victim_sets.push_back(8'(16 * group + 5));
+      victim_sets.push_back(8'(16 * group + 6));
+    end
+    foreach (victim_sets[k])
+      next_line_tag[victim_sets[k]] = 26'(7000);
+
+    // fill the four ways of each set in turn
+    for (int way = 0; way < 4; way++) begin
+      lines.delete();
+      foreach (victim_sets[k]) begin
+        lines.push_back({next_line_tag[victim_sets[k]], victim_sets[k]});
+        next_line_tag[victim_sets[k]]++;
+      end
+      victim_wave(lines, 1'b1, $sformatf("fill of way %0d", way));
+    end
+
+    // touch resident lines in a random order, then miss once in every set
+    for (int round = 0; round < 12; round++) begin
+      int touches = random_range(1, 4);
+      for (int touch = 0; touch < touches; touch++) begin
+        lines.delete();
+        foreach (victim_sets[k]) begin
+          bit [7:0] set = victim_sets[k];
+          int       way = random_range(0, 3);
+          lines.push_back(model.replacement_line[set][way]);
+        end
+        victim_wave(lines, 1'b0, $sformatf("round %0d touch %0d", round, touch));
+      end
+      lines.delete();
+      foreach (victim_sets[k]) begin
+        lines.push_back({next_line_tag[victim_sets[k]], victim_sets[k]});
+        next_line_tag[victim_sets[k]]++;
+      end
+      victim_wave(lines, 1'b1, $sformatf("round %0d miss", round));
+    end
+
+    // every order of touches over the four ways of one pair of sets, then a miss
+    for (int permutation = 0; permutation < 24; permutation++) begin
+      int rest[$] = '{0, 1, 2, 3};
+      int pick = permutation;
+      for (int k = 4; k > 0; k--) begin
+        order[4 - k] = rest[pick % k];
+        rest.delete(pick % k);
+        pick /= k;
+      end
+      for (int k = 0; k < 4; k++) begin
+        lines.delete();
+        for (int set = 0; set < 2; set++)
+          lines.push_back(model.replacement_line[victim_sets[set]][order[k]]);
+        victim_wave(lines, 1'b0, $sformatf("order %0d touch %0d", permutation, k));
+      end
+      lines.delete();
+      for (int set = 0; set < 2; set++) begin
+        lines.push_back({next_line_tag[victim_sets[set]], victim_sets[set]});
+        next_line_tag[victim_sets[set]]++;
+      end
+      victim_wave(lines, 1'b1, $sformatf("order %0d miss", permutation));
+    end
+    finish_test();
+  endtask
+
+  // predictor after the reset sweep: pcs trained before a core reset must read as color 0 without hysteresis
+  task automatic test_predictor_reset();
+    bit [33:0] lines[4];
+    bit [8:0]  pc;
+
+    cycle_limit = 40000;
+    reset_both();
+
+    // every tested pc trained twice to color 2, which sets its hysteresis bit
+    for (int round = 0; round < 2; round++)
+      for (int index = 0; index < 64; index++) begin
+        access_t access = load({26'(7500), 2'd2, 6'(index % 32), 6'd0});
+        access.pc = 9'(256 + index);
+        access.gap = 2;
+        void'(issue(access));
+      end
+    wait_idle("training before the reset");
+    wait_l2_quiet("training before the reset");
+    tick(20);
+
+    core_reset_pulse(8);
+    wait_ready("core reset after training");
+
+    // resident lines of every color, loaded from one pc outside the tested range
+    for (int color = 0; color < 4; color++) begin
+      lines[color] = {26'(7600), 2'(color), 6'd33};
+      begin
+        access_t access = load({lines[color], 6'd0});
+        access.pc = 9'h0ff;
+        void'(issue(access));
+      end
+    end
+    wait_idle("lines after the reset");
+    tick(20);
+
+    // first access of each pc since the reset, spaced so that none is held behind a replay
+    for (int index = 0; index < 64; index++) begin
+      access_t access = load({lines[index % 4], 6'(8 * (index % 8))}, 2'd3, 1'b0, 3, 1'b1);
+      access.pc = 9'(256 + index);
+      void'(issue(access));
+    end
+    wait_idle("first accesses after the reset");
+    if (model.unknown_count != 0)
+      bench_fail($sformatf("%0d accesses after the sweep had no predicted color", model.unknown_count));
+    print_latency(1'b1);
+    finish_test();
+  endtask
+
+
+  // port monitor for the directed cases
+  bit [33:0] watch_request_line[2];
+  int        watch_beats[2];
+  bit [33:0] watch_invalidates[$];
+  longint    watch_invalidate_sent[$];
+  longint    watch_credit_pulses;
+  longint    watch_last_credit_cycle;
+  longint    watch_last_invalidate_cycle;
+  int        hits_held_read;
+  int        hits_interleaved;
+  int        hits_overlap;
+
+  always @(posedge clk) begin
+    if (started && rst_n) begin
+      if (l2_req_valid) begin
+        watch_request_line[l2_req_payload[34]] = l2_req_payload[33:0];
+        watch_beats[l2_req_payload[34]] = 0;
+      end
+      if (l2_fill_valid) begin
+        foreach (watch_invalidates[k])
+          if (watch_invalidates[k] == watch_request_line[l2_fill_id])
+            bench_fail($sformatf("fill beat of line %h sent while its invalidate waits for its credit",
+                                 watch_invalidates[k]));
+        if (watch_beats[l2_fill_id] == 0 && watch_beats[!l2_fill_id] == 1)
+          hits_interleaved++;
+        watch_beats[l2_fill_id]++;
+      end
+      if (l2_inv_credit) begin
+        watch_credit_pulses++;
+        watch_last_credit_cycle = cycle;
+        if (watch_credit_pulses > 2 && watch_invalidates.size() > 0) begin
+          foreach (l2.requests[k])
+            if (l2.requests[k].line == watch_invalidates[0] && l2.requests[k].ready_cycle < cycle)
+              hits_held_read++;
+          void'(watch_invalidates.pop_front());
+          void'(watch_invalidate_sent.pop_front());
+        end
+      end
+      if (l2_inv_valid) begin
+        if (watch_credit_pulses > 2 && cycle - watch_last_credit_cycle <= 1 && watch_last_credit_cycle > watch_last_invalidate_cycle)
+          hits_overlap++;
+        watch_invalidates.push_back(l2_inv_addr);
+        watch_invalidate_sent.push_back(cycle);
+        watch_last_invalidate_cycle = cycle;
+      end
+    end
+  end
+
+  task automatic report_hits(string situation, longint hits, longint needed = 1);
+    $display("FIGURE %s %0d", situation, hits);
+    if (hits < needed)
+      bench_fail($sformatf("%s reached %0d times, expected at least %0d", situation, hits, needed));
+  endtask
+
+  // four dirty lines in a fresh set, A in way 0 and touched first, so that A is the pseudo-LRU victim
+  task automatic fill_set(bit [7:0] set, int tag, bit dirty);
+    for (int way = 0; way < 4; way++)
+      if (dirty || way == 0)
+        void'(issue(store({26'(tag + way), set, 6'(8 * way)}, 2'd3, random_data())));
+      else
+        void'(issue(load({26'(tag + way), set, 6'd0})));
+    wait_idle("set fill");
+    tick(40);
+  endtask
+
+  // M1: an invalidate meets a writeback that the L2 has received but not applied
+  task automatic test_m1();
+    bit [33:0] line;
+    bit [33:0] missing;
+
+    cycle_limit = 30000;
+    l2.writeback_delay = 12;
+    l2.evict_credits = 1;
+    l2.credit_delay_min = 1;
+    l2.credit_delay_max = 1;
+    reset_both();
+
+    for (int round = 0; round < 8; round++) begin
+      bit [7:0] set = 8'(20 + 7 * round);
+      fill_set(set, 3000 + 8 * round, 1'b1);
+      line = {26'(3000 + 8 * round), set};
+      for (int way = 1; way < 4; way++)
+        void'(issue(load({26'(3000 + 8 * round + way), set, 6'd0})));
+      wait_idle("M1 touch");
+      missing = {26'(3100 + round), set};
+
+      // beat 1 waits for the credit of beat 0, and the invalidate goes out in between
+      l2.hold_evict_credits = 1'b1;
+      void'(issue(load({missing, 6'd0})));
+      while (!l2.writeback_open || l2.writeback_line != line)
+        tick();
+      l2.invalidate(line, 1'(round % 2));
+      tick(2 + round % 3);
+      l2.hold_evict_credits = 1'b0;
+      wait_idle("M1 miss");
+      wait_l2_quiet("M1 invalidate");
+      if (!l2.writebacks_seen.exists(line) || l2.writebacks_seen[line] != 1)
+        bench_fail($sformatf("M1: line %h was not written back exactly once", line));
+      for (int word = 0; word < 8; word++)
+        void'(issue(load({line, 6'(8 * word)})));
+      wait_idle("M1 reload");
+    end
+    report_hits("m1_credit_behind_queued_writeback", l2.writebacks_before_credit, 8);
+    finish_test();
+  endtask
+
+  // M2: a read for store held by the L2 while it invalidates the read-only copy
+  task automatic test_m2();
+    bit [33:0] line;
+
+    cycle_limit = 30000;
+    reset_both();
+
+    for (int round = 0; round < 8; round++) begin
+      line = {26'(3200 + round), 8'(40 + 5 * round)};
+      void'(issue(load({line, 6'd0})));
+      wait_idle("M2 load");
+      l2.slow_lines[line] = 3;
+      void'(issue(store({line, 6'(8 * (round % 8))}, 2'd3, random_data())));
+      while (!l2.reads_for_store_seen.exists(line))
+        tick();
+      l2.invalidate(line, 1'b0);
+      wait_idle("M2 store");
+      wait_l2_quiet("M2 invalidate");
+      l2.slow_lines.delete(line);
+      for (int word = 0; word < 8; word++)
+        void'(issue(load({line, 6'(8 * word)})));
+      wait_idle("M2 reload");
+      if (!l2.reads_for_store_seen.exists(line) || l2.reads_for_store_seen[line] != 1)
+        bench_fail($sformatf("M2: line %h was read for store %0d times, expected once", line,
+                             l2.reads_for_store_seen[line]));
+    end
+    report_hits("m2_read_held_by_invalidate", hits_held_read, 8);
+    finish_test();
+  endtask
+
+  // M3: the first beats of both fill buffers before either second beat, at the specified grant
+  task automatic test_m3();
+    int orders[4][4] = '{'{0, 1, 0, 1}, '{1, 0, 1, 0}, '{0, 1, 1, 0}, '{1, 0, 0, 1}};
+
+    cycle_limit = 20000;
+    reset_both();
+
+    for (int round = 0; round < 8; round++) begin
+      bit [7:0] set = 8'(60 + 3 * round);
+      l2.beat_gap_percent = 100;
+      void'(issue(load({26'(3300 + round), set, 6'd0})));
+      void'(issue(load({26'(3400 + round), 8'(set + 1), 6'd32})));
+      while (!l2.fills[0].active || !l2.fills[1].active)
+        tick();
+      foreach (orders[round % 4][k])
+        l2.beat_plan.push_back(orders[round % 4][k]);
+      l2.beat_gap_percent = 0;
+      wait_idle("M3 fills");
+      tick(10);
+      if (l2.fill_credit_pulses != 4 + l2.fill_beats_sent)
+        bench_fail($sformatf("M3: %0d fill credits returned after %0d beats, expected 4 more", l2.fill_credit_pulses,
+                             l2.fill_beats_sent));
+    end
+    report_hits("m3_interleaved_first_beats", hits_interleaved, 8);
+    finish_test();
+  endtask
+
+  // P2: back-to-back stores to one half of more half-lines than the store buffer holds
+  task automatic test_p2();
+    bit [33:0] lines[16];
+    int        stalls;
+    int        run;
+    int        longest;
+
+    cycle_limit = 30000;
+    reset_both();
+    warm_resident(4);
+
+    for (int round = 0; round < 6; round++) begin
+      bit half = round[0];
+      for (int k = 0; k < 16; k++)
+        lines[k] = resident[(k + 5 * round) % resident.size()];
+      tick(60);
+
+      // B h0, then A h0, A h0, A h1, then one store per half-line
+      void'(issue(store({lines[0], half, 5'd0}, 2'd3, random_data())));
+      void'(issue(store({lines[1], half, 5'd8}, 2'd3, random_data())));
+      void'(issue(store({lines[1], half, 5'd16}, 2'd3, random_data())));
+      void'(issue(store({lines[1], !half, 5'd0}, 2'd3, random_data())));
+      for (int k = 2; k < 8 + round; k++)
+        void'(issue(store({lines[k], half, 5'd24}, 2'd3, random_data())));
+
+      // count the stores that take a new entry in this half; the merge at 16 and the other half take none
+      run = 0;
+      while (!core.idle()) begin
+        tick();
+        if (ls_req_valid && !ls_req_ready && ls_req_store)
+          stalls++;
+        if (!ls_req_valid || !ls_req_ready)
+          run = 0;
+        else if (ls_req_offset[5] == half && ls_req_offset[4:0] != 5'd16)
+          run++;
+        if (run > longest)
+          longest = run;
+      end
+      for (int k = 0; k < 8 + round; k++)
+        for (int word = 0; word < 4; word++)
+          void'(issue(load({lines[k], half, 5'(8 * word)})));
+      void'(issue(load({lines[1], !half, 5'd0})));
+      wait_idle("P2 reload");
+    end
+    $display("p2: longest run of accepted stores %0d", longest);
+    // one entry can drain beside the other-half store, so nine new entries fit in one run
+    if (longest > 9)
+      bench_fail($sformatf("P2: %0d stores accepted back to back, more than the store buffer holds", longest));
+    report_hits("p2_store_held_by_reservation", stalls, 6);
+    finish_test();
+  endtask
+
+  // an invalidate that arrives in the cycle in which the one before it completes
+  task automatic test_invalidate_overlap();
+    bit [33:0] first;
+    bit [33:0] second;
+
+    cycle_limit = 30000;
+    reset_both();
+
+    for (int offset = 0; offset < 24; offset++) begin
+      first = {26'(3500 + offset), 8'(80 + offset)};
+      second = {26'(3600 + offset), 8'(120 + offset)};
+      void'(issue(store({first, 6'd0}, 2'd3, random_data())));
+      if (offset % 3 == 0)
+        void'(issue(load({second, 6'd8})));
+      else
+        void'(issue(store({second, 6'd8}, 2'd3, random_data())));
+      wait_idle("overlap lines");
+      tick(40);
+      l2.invalidate(first, 1'(offset % 2));
+      tick(offset);
+      l2.invalidate(second, 1'(offset % 2));
+      wait_l2_quiet("overlap invalidates");
+      void'(issue(load({first, 6'd0})));
+      void'(issue(load({second, 6'd8})));
+      wait_idle("overlap reload");
+      if (l2.reads_seen[first] != 1 || !l2.reads_seen.exists(second))
+        bench_fail($sformatf("overlap: lines %h and %h were not read again after their invalidates", first, second));
+    end
+    report_hits("invalidate_at_completion", hits_overlap, 2);
+    finish_test();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1579,6 +1989,11 @@ module l1d_tb;
     core_next = core.drive;
     l2_next = l2.drive;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // deliberately broken L2 settings, to show that the directed cases fail
+    l2.credit_before_writeback = $test$plusargs("l2_credit_before_writeback");
+    l2.serve_during_invalidate = $test$plusargs("l2_serve_during_invalidate");
+    void'($value$plusargs("l2_fill_grant=%d", l2.fill_grant));
 
     case (test_name)
       "virus":      test_virus();
@@ -1593,6 +2008,13 @@ module l1d_tb;
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "bist":       test_bist();
+      "m1":         test_m1();
+      "m2":         test_m2();
+      "m3":         test_m3();
+      "p2":         test_p2();
+      "invalidate_overlap": test_invalidate_overlap();
+      "victim":     test_victim();
+      "predictor_reset": test_predictor_reset();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         finish_run();

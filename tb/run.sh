@@ -18,7 +18,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-runs=${L1D_TB_RUNS:-"virus hits replay stores evict invalidate credits drain random:1 reset_core reset_apb bist"}
+runs=${L1D_TB_RUNS:-"virus hits replay stores evict invalidate credits drain random:1 reset_core reset_apb bist m1 m2 m3 p2 invalidate_overlap victim predictor_reset"}
 failed=0
 total_start=$(date +%s.%N)
 for run in $runs; do

@@ -84,9 +84,10 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared.
 - Items that fail today are listed in signoff/pending with their figures.
-- The Murphi counterexamples M1 to M3 and P1 to P3 (doc/model.rst) are not yet directed bench cases of their own. The bench's S1 to S5, R3 and R4 cases cover the same rules in other sequences.
-- Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (visible only with a faulty macro), an inverted clock at one replacement-state clock gate, and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants).
-- The reference model still allows any predictor state after reset, so the bench does not check the sweep's clear of the predictor. The four-state simulation does.
+- The Murphi counterexamples M1 to M3 and P2 are directed bench cases of their own (`+test=m1`, `m2`, `m3`, `p2`), as is an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`). M1 to M3 fail with the L2 model's rule switched off; p2 and invalidate_overlap were not shown to fail on a bad input, and invalidate_overlap reaches its situation exactly as often as its bound (2). P1, P3, P4, P5 and a fill chosen for a slot that a late page number then takes have no directed case yet. The bench's S1 to S5, R3 and R4 cases cover those rules in other sequences.
+- The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (doc/model.rst).
+- Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (INJECT is applied after the comparator, so only a faulty macro shows it), an inverted clock at one set's replacement-state clock gate (the set loads the same value half a cycle early and reads take the bypass, so the victim does not change), and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants). `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
+- The reference model starts the predictor cleared after every core reset, and `+test=predictor_reset` checks the sweep's clear of the predictor.
 
 ## Documents
 
