@@ -67,14 +67,7 @@
       "+test=random +seed=1",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=bist",
-      "+test=m1",
-      "+test=m2",
-      "+test=m3",
-      "+test=p2",
-      "+test=invalidate_overlap",
-      "+test=victim",
-      "+test=predictor_reset"
+      "+test=bist"
     ]
   },
   "spec": "doc/architecture.rst",
