@@ -134,17 +134,55 @@ step balance_legalize {
   detailed_placement
 }
 
+# flops on the trunk
+# The tree builder hangs a few flops straight on upper tree nets, whose slew
+# at the flop (over 100 ps at the slow corner) breaks the clock slew limit.
+# Each flop whose clock pin slews more than 80 ps at the slow corner gets a
+# BUFx2 of its own in front of the pin, which also brings its arrival from
+# the trunk's towards the leaves'.
+estimate_parasitics -placement
+set trunk_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trunk_count 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= 80} {
+    continue
+  }
+  set source [$clock_pin getNet]
+  set name clkbuf_trunk_[incr trunk_count]
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+}
+puts "flops given a buffer off the trunk: $trunk_count"
+step trunk_legalize {
+  detailed_placement
+}
+
 # macro hookup
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the
-# ungated tree net that brings its clock about 35 ps before the mean arrival at
-# the flops of its input cones, so that the macros' 50 ps hold needs few
-# buffers. Only nets within 100 um count, and one correction pass follows.
+# ungated tree net that brings its clock a set lead before the mean arrival at
+# the flops of its input cones, so that the macros' 50 ps hold needs fewer
+# buffers. The skew limit covers the macro clock pins too, and with a lead of
+# 35 ps the tag macros were the earliest sinks of the tree, so the lead is
+# 20 ps. Only nets within 100 um count, and one correction pass follows.
+set macro_lead 20.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ungated tree nets, from the root through buffers only. A macro buffer on the
-# net of a delay buffer in front of a clock gate would slow the gate's branch,
-# so those nets are passed through but not offered.
+# net of a delay buffer in front of a clock gate, or of a trunk flop's buffer,
+# would slow that branch, so those nets are passed through but not offered.
 set tree_nets {}
 set frontier [list [$block findNet clk]]
 while {$frontier ne {}} {
@@ -159,7 +197,7 @@ while {$frontier ne {}} {
       set output_net [$output getNet]
       if {$output_net ne "NULL"} {
         lappend next $output_net
-        if {![string match clkdelay* [$inst getName]]} {
+        if {![string match clkdelay* [$inst getName]] && ![string match clkbuf_trunk* [$inst getName]]} {
           lappend tree_nets [list $output_net [$inst getName]/Y [$output getAvgXY]]
         }
       }
@@ -211,7 +249,7 @@ foreach inst $macros {
   if {[llength $arrivals] == 0} {
     error "$name: no registers found in its input cones"
   }
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - 35}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
 
   # buffer outside the macro edge that holds the clock pin
   set clock_pin [$inst findITerm clk]
@@ -257,8 +295,8 @@ foreach hookup $hookups {
   lassign $hookup name buffer target
   set arrival [clock_arrival $name/clk]
   puts $channel [format "%-24s %-36s %9.1f %9.1f %9.1f" $name \
-    [[[$buffer findITerm A] getNet] getName] [expr {$target + 35}] $arrival \
-    [expr {$target + 35 - $arrival}]]
+    [[[$buffer findITerm A] getNet] getName] [expr {$target + $macro_lead}] $arrival \
+    [expr {$target + $macro_lead - $arrival}]]
 }
 close $channel
 

@@ -105,6 +105,9 @@ write_db $out_db
 
 # reports
 report_stage 6_1_grt -global_routing
+write_report $reports_dir/6_1_grt_clock.txt {
+  report_clock_skew -digits 1
+}
 set channel [open $reports_dir/6_1_grt_overflow.txt w]
 puts $channel "overflow after global route: $first_overflow"
 puts $channel "overflow after repair: $final_overflow"

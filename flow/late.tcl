@@ -3,16 +3,6 @@ source flow/place_reports.tcl
 
 set route_thread_count 12
 
-# Detailed route stops after its first pass (-droute_end_iter counts from 0).
-# The first pass takes about an hour on 12 threads (54 minutes in run 07, 61
-# in run 08) and leaves about 26,000 markers spread over every cell area. The
-# second pass of run 08 needed 8 minutes for its first 10%, against 3 for the
-# first pass, and was stopped. Trials on 4 threads from run 07's global-route
-# database, two at a time: the first 10% of the first pass took 6:31 as
-# built, 5:39 with the power grid above M2 taken off, and 5:41 with the clock
-# nets' non-default rules taken off. Neither explains the pace. The cause is
-# not known; the markers left go to sign-off's checks.
-set route_iterations 0
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # the clock is routed on M5 and above, whose resistance is far below the
