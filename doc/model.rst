@@ -320,23 +320,29 @@ Each counterexample is a directed case. A and B are lines of one set, h0 and h1 
      - run
      - steps and expected result
    * - M1
-     - ``+test=credits``
+     - ``+test=m1``
      - Store A so that A is dirty and writable. Miss on B with A's way as the victim, grant eviction credits and let the cache send both beats of A. Send an invalidate of A in the cycle after beat 0. The invalidate credit must come after the handshake of beat 1, and the L2 model must see A's data with the store.
    * - M2
-     - ``+test=credits``
+     - ``+test=m2``
      - Load A (read-only), then store A (read for store). Invalidate A while the read for store is queued, and let the L2 model hold the read until it has taken the credit. The invalidate completes without waiting for the read, the read for store is then served, and a later load of A returns the store.
    * - M3
-     - ``+test=credits``
+     - ``+test=m3``
      - After reset, count 4 fill credits. Miss on A and on B, send beat 0 of both fills, then both beat 1s, in both orders. Both fills complete and each returns two credits after it is written.
    * - P1
-     - ``+test=invalidate``
+     - ``+test=p1``
      - Store A (A writable in way w). Miss on B so that w is the victim, and send an invalidate of A after B's miss but before B's fill. Exactly one writeback of A if it was dirty, one invalidate credit, B is filled into w, a later load of A misses and a load of B returns B's data.
    * - P2
-     - ``+test=stores``
+     - ``+test=p2``
      - Store to B h0, then back-to-back stores to A h0, A h0 and A h1, and then stores to more distinct half-lines than the buffer holds, one per cycle. No store is lost (loads of each byte afterwards), and ``ls_req_ready`` falls before the buffer is full.
    * - P3
-     - ``+test=evict``
+     - ``+test=p3``
      - Store A (writable, clean). Miss on B whose victim is A's way, and issue a store to A in the cycle after the miss, so that its S2 falls on the eviction read. The store misses and refetches A, and a later load of A returns it.
+   * - P4
+     - ``+test=p4``
+     - Store A, then invalidate A with its writeback held at beat 1, and store three times to A and three times to resident lines, so that the stores to A park. The core then goes quiet. Every parked store is reissued and answered with no further request.
+   * - P5
+     - ``+test=p5``
+     - Store A h1, invalidate A a few cycles later, and keep back-to-back accesses to A h1 going, with stores among them, so that a store in S2 keeps the needed entry out of the drain choice. The entry still drains, and the invalidate completes within 28 cycles.
    * - S1
      - ``+test=invalidate``
      - Store A h0 (a hit), then loads of h0 every cycle, some with wrong colors. Invalidate A. The invalidate credit returns within a bound (the model drains the entry within 7 cycles, so 64 cycles is ample).

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The cache is verified at its ports by a self-checking testbench, ``l1d_tb`` in ``tb/l1d_tb.sv``. Models of the load-store unit, the TLB, the L2 and an APB master drive every port of ``l1d``, and a reference model written from the Interface chapter predicts what the cache must return. The bench does not look inside the design, change its parameters or write files. Every check reports with ``$error`` and a ``BENCH FAIL`` line, and a run ends with ``BENCH PASS`` only when no check has fired.
+The cache is verified at its ports by a self-checking testbench, ``l1d_tb`` in ``tb/l1d_tb.sv``. Models of the load-store unit, the TLB, the L2 and an APB master drive every port of ``l1d``, and a reference model written from the Interface chapter predicts what the cache must return. The bench checks only at the ports, and does not change the design's parameters or write files. The only look inside is the situation count of some directed cases (see Directed cases), which decides no result. Every check reports with ``$error`` and a ``BENCH FAIL`` line, and a run ends with ``BENCH PASS`` only when no check has fired.
 
 The bench is built with Verilator (``--binary --timing``) and runs once for each entry of its plusargs list. Sign-off appends ``+period_ns``, which sets the period of ``clk``. ``pclk`` runs at 10 ns with its own phase. Inputs are driven one eighth of a period after the rising edge and outputs are sampled at the edge, so the bench also works on a netlist with a clock tree.
 
@@ -26,8 +26,10 @@ Testbench
      - package ``l1d_traffic_pkg``: random traffic and the power virus
    * - ``tb/models/``
      - simulation models of ``fakeram7_256x256``, ``fakeram7_256x32`` and ``ICGx1_ASAP7_75t_R`` written from their pin lists, for local runs only. The macro models return scrambled data in a cycle after ``ce_in`` was low. Sign-off uses its own models.
+   * - ``tb/l1d_probe.sv``
+     - module ``l1d_probe``, bound into ``l1d``: counts the situations of the directed cases P1 to P5 and the fill slot from signals of ``u_pipe``, ``u_l2_link`` and ``u_store_buffer``. Only ``tb/run.sh`` compiles it. Sign-off builds the bench from the five bench files alone, also on netlists, so none of its twelve runs reads these counts.
    * - ``tb/run.sh``
-     - builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv`` and the bench files, and runs every run with its verdict and time
+     - builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv``, the bench files and the probe, and runs every run with its verdict and time
 
 The models step once per rising edge of ``clk`` in a fixed order (load-store side, then L2 side), so that every run is repeatable from its seed. A run fails when no access is accepted or answered for 4,000 cycles while accesses are in flight, and when it exceeds its cycle budget.
 
@@ -174,7 +176,9 @@ R8 to R10 concern the power grid, hold repair and placement density, and are cov
 Directed cases
 --------------
 
-Five runs drive the counterexamples of the protocol models (Protocol models, section Findings) and one overlap of invalidates as short sequences of their own. Each prints the number of times it reached its situation as a ``FIGURE`` and fails when that number is below the bound in the table.
+Ten runs drive the counterexamples of the protocol models (Protocol models, section Findings), an overlap of invalidates and a fill write that loses its slot as short sequences of their own. Each prints the number of times it reached its situation as a ``FIGURE`` and fails when that number is below the bound in the table. Results are checked against the reference model as in every other run.
+
+M1 to M3, the stalls of P2 and the overlap are counted at the ports. The situations of P1, P3 to P5, the fill slot and the reservation of P2 leave no trace at the ports, so ``l1d_probe`` counts them inside the RTL, and a run fails when the probe is not bound (as in sign-off's netlist build). The probe decides no result.
 
 .. list-table::
    :header-rows: 1
@@ -202,14 +206,39 @@ Five runs drive the counterexamples of the protocol models (Protocol models, sec
      - 8
    * - ``+test=p2``
      - six rounds: a store to B in one half, two to A in that half and one to A in the other, then 4 to 9 stores to other half-lines of the first half, one per cycle
-     - no store lost, at most nine new entries of one half accepted back to back (one entry may drain beside the other-half store)
-     - 17
-     - 6
+     - no store lost, at most nine new entries of one half accepted back to back (one entry may drain beside the other-half store). Counted: stores offered while ``ls_req_ready`` is low (17), and cycles in which the store-buffer reservation leaves no room for a further store, read by the probe (23).
+     - 17 and 23
+     - 6 and 12
    * - ``+test=invalidate_overlap``
      - 24 pairs of invalidates of dirty, clean and read-only lines, the second sent 0 to 23 cycles after the first
      - both invalidates complete, both lines read again, final L2 image
      - 2
      - 2
+   * - ``+test=p1``
+     - 40 rounds in fresh sets, each holding four dirty lines with A in way 0 as the pseudo-LRU victim. A is invalidated 0 to 5 cycles before a store miss on B of the same set, or 0 to 3 cycles after it, half with the other core's write.
+     - one writeback of A, the invalidate completes, loads of A and B after, final L2 image. Counted: invalidates that meet the choice of their line's way as a victim, before the lookup (11), while the lookup is in flight (16) or as a miss of the set during the removal (12).
+     - 39
+     - 30, and 6 of each kind
+   * - ``+test=p3``
+     - 32 rounds: the set as for p1, then a load or store miss on B and a store to A 0 to 3 cycles behind it, with nothing after it so that the eviction read takes the next free slot
+     - one writeback of A, a read for store of A after it, loads of A and B, final L2 image. Counted: stores in S2 whose line was chosen as a victim while they read the tags.
+     - 14
+     - 8
+   * - ``+test=p4``
+     - 16 rounds: a pending store to A, an invalidate of A whose writeback is held at beat 1 (one eviction credit, withheld), then three stores to A and three to resident lines. The core then goes quiet, and the credit returns 20 to 35 cycles later.
+     - every parked store answered with no further request (watchdog), loads of A, final L2 image. Counted: stores parked behind the invalidate and reissued while ``ls_req_ready`` is high and no request is offered.
+     - 16
+     - 12
+   * - ``+test=p5``
+     - 12 rounds: a store to A half 1, an invalidate of A 2 to 5 cycles later, and 120 back-to-back accesses to A half 1, a store every 1, 3 or 16 accesses and loads otherwise
+     - the invalidate completes within 28 cycles (``FIGURE p5_invalidate_cycles``, 22 on every round), results, final L2 image. Counted: cycles in which a needed store-buffer entry is kept out of the drain choice by a store in S2.
+     - 22
+     - 12
+   * - ``+test=fill_slot``
+     - 180 rounds: a load miss whose fill comes 8 cycles after the request, then 9 to 17 cycles later a hit predicted wrong from an untrained PC, or a hit whose page number comes 1 to 3 cycles late
+     - each missed line read exactly once, results, final L2 image. Counted: slots chosen for a fill write a cycle ahead and then taken by a replay (6) or by an access that had waited for its late page number (15).
+     - 21
+     - 4 and 10
 
 Three plusargs break the L2 model to show that the cases fail. ``+l2_credit_before_writeback`` lets the L2 act on an invalidate credit before its queued writeback beats, ``+l2_serve_during_invalidate`` lets it serve a read of a line that it is invalidating, and ``+l2_fill_grant=N`` makes it use only N of the fill credits granted at reset.
 
@@ -228,7 +257,56 @@ Three plusargs break the L2 model to show that the cases fail. ``+l2_credit_befo
    * - ``l1d_tb +test=m3 +l2_fill_grant=3``
      - passes, as the message model predicts
 
-The pipeline counterexamples P1 and P3 and the late page number that takes a slot chosen for a fill write have no directed case yet.
+None of the L2 model's breaks reaches these cases, so each bad input is a copy of ``rtl/`` with one hand edit, kept outside the repository. Each copy was built like ``tb/run.sh`` (with unoptimized C++) and ran the seven runs p1, p3, p4, p5, fill_slot, p2 and invalidate_overlap. The hit counts are those of the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - run
+     - hits
+     - bad input
+     - result
+   * - ``p1``
+     - 39
+     - ``l1d_l2_link`` no longer reserves the way of an invalidate waiting for its removal, so a miss of the set may choose it
+     - fails: writeback of line 0000fb81e, which the cache does not hold with write permission
+   * - ``p3``
+     - 14
+     - ``l1d_pipe`` no longer parks a store whose line is a chosen victim (``WAIT_VICTIM``)
+     - fails: load of pa 00044c02c0 returns ff66980f3836b442, expected ff66980f3836b4c9
+   * - ``p4``
+     - 16
+     - ``l1d_pipe`` reserves room for a reissued store as for a store buffer of 2 entries (the P4 counterexample)
+     - fails: no access accepted or answered for 4000 cycles with 6 in flight. Every other directed run also stalls on this copy.
+   * - ``p5``
+     - 22
+     - ``l1d_store_buffer`` raises the forced drain only at its threshold, not for a needed entry
+     - fails: an invalidate took 34 cycles under same-half traffic, limit 28
+   * - ``fill_slot``
+     - 15
+     - ``l1d_pipe`` grants the chosen fill write even when a window access takes the slot
+     - fails: line 000200d35 read 2 times, expected once
+   * - ``fill_slot``
+     - 6
+     - ``l1d_pipe`` grants the chosen fill write even when a replay takes the slot
+     - fails: line 00020052d read 2 times, expected once
+   * - ``p2``
+     - 23
+     - ``l1d_pipe`` leaves the reservation out of ``ls_req_ready``
+     - fails: load of pa 000002fe18 returns b8f5fd3e8ea05633, expected 2050dc19bd5b5850 (a store lost in the full buffer)
+   * - ``p2``
+     - 23
+     - ``l1d_pipe`` leaves one term out of the reservation count: the store in S2, the stores in the window, or the assumed request
+     - passes, each of the three. The longest run of new entries stays at 8, as on the RTL.
+   * - ``invalidate_overlap``
+     - 2
+     - ``l1d_l2_link`` stores an invalidate that arrives in the cycle in which the one before completes as if the queue did not shift
+     - fails: load of pa 0003876148 returns b7f9b57287c94e22, expected 366c68569a98f32f
+
+Each bad input fails only its own run, except the P4 copy, which stalls every run that parks a store. The p2 sequence keeps at least one entry of slack: the drain forced at 4 entries (``ENTRIES`` less 4) and the merge of the second store to A take entries out faster than a single missing term adds them, so p2 shows the reservation as a whole but none of its terms. The P2 counterexample of the pipeline model needs a threshold equal to the depth, which the RTL does not have.
+
+The situations of p1, p3, p4, p5 and fill_slot are read from the probe. The limit of 28 cycles in p5 is the 22 cycles measured on every round plus a margin, and it is not derived from the model's bound of 16 cycles for the drain alone.
 
 Running
 -------
@@ -309,7 +387,7 @@ The runs below were made with ``tb/run.sh`` on the complete RTL (store buffer of
      - 47,419
      - 3.9
 
-The twelve runs of the first set took 22.3 s together, with other jobs running on the machine. With the five directed runs and the runs ``victim`` and ``predictor_reset``, ``sh tb/run.sh`` passed all nineteen in about 15 s (m1 0.11 s, m2 0.05 s, m3 0.05 s, p2 0.12 s, invalidate_overlap 0.20 s, victim 0.77 s, predictor_reset 0.09 s). Sign-off's bench and mutant checks take at most 12 runs, so they run the first twelve, and CI runs all nineteen through ``make bench``. The first twelve runs also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
+The twelve runs of the first set took 22.3 s together, with other jobs running on the machine. With the five directed runs and the runs ``victim`` and ``predictor_reset``, ``sh tb/run.sh`` passed all nineteen in about 15 s (m1 0.11 s, m2 0.05 s, m3 0.05 s, p2 0.12 s, invalidate_overlap 0.20 s, victim 0.77 s, predictor_reset 0.09 s). With the runs p1, p3, p4, p5 and fill_slot added, ``sh tb/run.sh`` passed all 24 in 36.2 s with the machine at a load average of about 6 (p1 0.87 s, p3 0.89 s, p4 0.43 s, p5 0.75 s, fill_slot 1.25 s). The first nineteen took 31.9 s of that, against 20.8 s for the same nineteen at a lighter load, so the five new runs add about 4 s. Sign-off's bench and mutant checks take at most 12 runs, so they run the first twelve, and CI runs all 24 through ``make bench``. The first twelve runs also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
 
 Mutants
 -------
@@ -368,8 +446,8 @@ The mutants below were made by hand in a copy of ``rtl/`` and run with every run
 
 Three mutants survive any bench that keeps to the ports:
 
-- A BIST comparator stuck at no mismatch. ``l1d_bist`` forms ``FAIL`` as the comparison result XORed with ``INJECT`` after the comparator, so ``INJECT`` sets exactly the ``FAIL`` bits that the Registers section of the Interface chapter asks for, whether or not the comparator works. ``+test=bist`` checks ``FAIL`` equal to ``INJECT`` on each macro alone, on all of them and on none, with ``PASS`` set only for none, and this holds on the mutant. With working macros the comparison never mismatches, so only a faulty macro would show the change, and the bench does not force faults inside ``dut``. An ``INJECT`` that inverted the expected data at the comparators, as the Registers section describes it, would make this mutant visible.
-- An inverted clock at the clock gate of one set of the replacement state. The gate's latch then takes the enable while ``clk`` is high, and the set loads at the falling edge the value that it would load at the next rising edge. Reads in between take the staged value through the bypass, so the victim choice does not change and ``+test=victim`` passes.
-- The half bit of one store-buffer entry dropped from the drain choice. That entry then waits for an empty or announced slot instead of draining beside a request for the other half. Only the timing of drains and of ``ls_req_ready`` can change, and the Interface chapter leaves the drain order open. On the mutant, ``+test=virus`` takes 21,452 cycles instead of 21,451 and every run passes.
+- A BIST comparator stuck at no mismatch. ``l1d_bist`` applies ``INJECT`` after the comparators: it forms ``FAIL`` as the comparison result XORed with ``INJECT``. The Registers section of the Interface chapter says instead that ``INJECT`` makes BIST expect the inverted data, which places it before the comparators. The RTL therefore does not match the Interface chapter. With working macros both forms set exactly the injected ``FAIL`` bits, so the difference never shows at the ports, and ``+test=bist`` (``FAIL`` equal to ``INJECT`` on each macro alone, on all of them and on none) passes on the mutant. No test through ``INJECT`` can kill it. Only a faulty macro would show it, and neither sign-off's macro models nor those in ``tb/models/`` have faults. Killing it needs the expected data inverted at the comparators of ``l1d_tag_match`` and ``l1d_way_mux``, a change of the frozen RTL, or the Registers section reworded to the RTL.
+- An inverted clock at the clock gate of one set of the replacement state. No sequence makes the victim differ. The set's flops load ``group_state``, which changes only at rising edges, so the inverted gate loads at the falling edge the value that the set would load at the next rising edge. The set loads only in a cycle in which ``staged_valid`` is set and ``staged_set`` names it, and in that cycle every read of the set takes the staged value through the bypass. A set written in one cycle and read in the next two is read through the bypass in the cycle of the early load and from its flops, with the same value, after it. Mutant and RTL hold the same state at every rising edge, so the mutant is equivalent in a cycle-based simulation, and only a timing check of the falling-edge load could see it.
+- Store-buffer entry 3 left out of both halves of the drain choice. The entry is still chosen as a needed entry, by the threshold drain and by the fallbacks that pick any pending entry, so it drains beside an access to the other half or in a free slot later than it would have. Only the order and timing of drains and of ``ls_req_ready`` change, which the Interface chapter leaves free. All 24 runs of ``tb/run.sh`` pass on the mutant (built as for the directed cases above), ``+test=virus`` taking 21,452 cycles instead of 21,451 and ``+test=p5`` keeping its 22 cycles.
 
 On the unchanged RTL the same command passed all 14 runs in 13.8 s, with ``+test=victim`` taking 15,247 cycles (0.8 s) and ``+test=predictor_reset`` 1,689 cycles (0.1 s), both on a shared machine.

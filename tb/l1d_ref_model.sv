@@ -13,6 +13,19 @@ package l1d_ref_pkg;
     end
   endfunction
 
+  // situations of the directed cases, counted inside the RTL by l1d_probe (tb/l1d_probe.sv), which tb/run.sh binds
+  // into l1d. A netlist build has no probe, so these counts stay at 0 there.
+  bit     probe_bound;
+  longint situation_hits[string];
+
+  function automatic void count_situation(string name);
+    situation_hits[name] = situation_hits.exists(name) ? situation_hits[name] + 1 : 1;
+  endfunction
+
+  function automatic longint situation_count(string name);
+    return situation_hits.exists(name) ? situation_hits[name] : 0;
+  endfunction
+
   function automatic void bench_note(string message);
     $display("note cycle %0d: %s", cycle, message);
   endfunction

@@ -347,6 +347,7 @@ module l1d_tb;
   localparam bit [31:0] STATUS_LOCKED = 32'h8;
   localparam bit [31:0] STATUS_FAIL = 32'h0fff_0000;
   localparam int        BIST_CYCLES = 10 * 256 + 4;
+  localparam int        P5_INVALIDATE_LIMIT = 28;
 
   // helpers
   task automatic tick(int count = 1);
@@ -1943,6 +1944,7 @@ module l1d_tb;
     if (longest > 9)
       bench_fail($sformatf("P2: %0d stores accepted back to back, more than the store buffer holds", longest));
     report_hits("p2_store_held_by_reservation", stalls, 6);
+    report_situation("p2_ready_held_by_reservation", 12);
     finish_test();
   endtask
 
@@ -1975,6 +1977,227 @@ module l1d_tb;
         bench_fail($sformatf("overlap: lines %h and %h were not read again after their invalidates", first, second));
     end
     report_hits("invalidate_at_completion", hits_overlap, 2);
+    finish_test();
+  endtask
+
+  // situations counted by the probe that tb/run.sh binds into l1d
+  task automatic report_situation(string situation, longint needed);
+    if (!probe_bound)
+      bench_fail($sformatf("%s: the situation probe is not bound into l1d, so the case cannot count", situation));
+    report_hits(situation, situation_count(situation), needed);
+  endtask
+
+  // four dirty lines in a fresh set with A in way 0 as the pseudo-LRU victim
+  task automatic victim_set(bit [7:0] set, int tag, string what);
+    fill_set(set, tag, 1'b1);
+    for (int way = 1; way < 4; way++)
+      void'(issue(load({26'(tag + way), set, 6'd0})));
+    wait_idle(what);
+    tick(20);
+  endtask
+
+  task automatic reload_line(bit [33:0] line, string what);
+    for (int word = 0; word < 8; word++)
+      void'(issue(load({line, 6'(8 * word)})));
+    wait_idle(what);
+  endtask
+
+  // P1: an invalidate of A meets the choice of A's way as the victim of a store miss on B
+  task automatic test_p1();
+    bit [33:0] line;
+    bit [33:0] other;
+    int        tag;
+
+    cycle_limit = 60000;
+    reset_both();
+
+    for (int round = 0; round < 40; round++) begin
+      bit [7:0] set = 8'(9 + 7 * round);
+      int       offset = round % 10 < 6 ? round % 10 : round % 10 - 6;
+      tag = 4000 + 8 * round;
+      victim_set(set, tag, "P1 set");
+      line = {26'(tag), set};
+      other = {26'(tag + 5), set};
+
+      // invalidate first and the miss 0 to 5 cycles later, then the miss first and the invalidate 0 to 3 cycles later
+      if (round % 10 < 6) begin
+        access_t access = store({other, 6'(8 * (round % 8))}, 2'd3, random_data(), offset);
+        l2.invalidate(line, 1'(round % 2));
+        void'(issue(access));
+      end else begin
+        int miss = issue(store({other, 6'(8 * (round % 8))}, 2'd3, random_data()));
+        l2.invalidate(line, 1'(round % 2), miss, offset);
+      end
+      wait_idle("P1 miss");
+      wait_l2_quiet("P1 invalidate");
+      if (!l2.writebacks_seen.exists(line) || l2.writebacks_seen[line] != 1)
+        bench_fail($sformatf("P1: line %h was not written back exactly once", line));
+      reload_line(line, "P1 reload");
+      reload_line(other, "P1 reload");
+    end
+    report_situation("p1_victim_before_lookup", 6);
+    report_situation("p1_victim_during_lookup", 6);
+    report_situation("p1_miss_during_removal", 6);
+    report_situation("p1_invalidate_meets_victim", 30);
+    finish_test();
+  endtask
+
+  // P3: a store to A reads the tags in the cycle in which A's way becomes the victim of a miss on B
+  task automatic test_p3();
+    bit [33:0] line;
+    bit [33:0] other;
+    int        tag;
+
+    cycle_limit = 60000;
+    reset_both();
+
+    for (int round = 0; round < 32; round++) begin
+      bit [7:0] set = 8'(11 + 7 * round);
+      tag = 4400 + 8 * round;
+      victim_set(set, tag, "P3 set");
+      line = {26'(tag), set};
+      other = {26'(tag + 5), set};
+
+      // nothing follows the store, so that the eviction read can take the next free slot
+      if (round % 2 == 0)
+        void'(issue(load({other, 6'd0})));
+      else
+        void'(issue(store({other, 6'd16}, 2'd3, random_data())));
+      void'(issue(store({line, 6'(8 * (round % 8))}, 2'(round % 4), random_data(), round / 2 % 4)));
+      wait_idle("P3 store");
+      wait_l2_quiet("P3 writeback");
+      if (!l2.writebacks_seen.exists(line) || l2.writebacks_seen[line] != 1)
+        bench_fail($sformatf("P3: line %h was not written back exactly once", line));
+      if (!l2.reads_for_store_seen.exists(line))
+        bench_fail($sformatf("P3: the store to line %h did not fetch the line again", line));
+      reload_line(line, "P3 reload");
+      reload_line(other, "P3 reload");
+    end
+    report_situation("p3_store_on_new_victim", 8);
+    finish_test();
+  endtask
+
+  // P4: stores parked behind an invalidate are reissued after the core has gone quiet
+  task automatic test_p4();
+    bit [33:0] line;
+    int        sent;
+    int        last;
+
+    cycle_limit = 60000;
+    l2.evict_credits = 1;
+    l2.credit_delay_min = 1;
+    l2.credit_delay_max = 1;
+    reset_both();
+    warm_resident(2);
+
+    for (int round = 0; round < 16; round++) begin
+      line = {26'(4800 + round), 8'(30 + 9 * round)};
+      void'(issue(store({line, 6'd0}, 2'd3, random_data())));
+      wait_idle("P4 line");
+      tick(40);
+
+      // a pending entry of the line, and its writeback held at beat 1 so that the invalidate stays open
+      void'(issue(store({line, 6'(32 * (round % 2) + 8)}, 2'd3, random_data())));
+      wait_idle("P4 pending store");
+      l2.hold_evict_credits = 1'b1;
+      sent = l2.invalidates_sent;
+      l2.invalidate(line, 1'b0);
+      while (l2.invalidates_sent == sent)
+        tick();
+
+      // stores to the line park, and stores to resident lines fill the buffer
+      for (int k = 0; k < 6; k++) begin
+        if (k % 2 == 0)
+          last = issue(store({line, 6'(8 * random_range(0, 7))}, 2'(random_range(0, 3)), random_data()));
+        else
+          last = issue(store(aligned_pa(resident[random_range(0, resident.size() - 1)], 2'd3), 2'd3, random_data()));
+      end
+      wait_accepted(last, "P4 stores");
+      tick(20 + round);
+      l2.hold_evict_credits = 1'b0;
+      wait_idle("P4 reissue");
+      wait_l2_quiet("P4 invalidate");
+      reload_line(line, "P4 reload");
+    end
+    report_situation("p4_store_after_invalidate_core_quiet", 12);
+    finish_test();
+  endtask
+
+  // P5: a needed entry of A half 1 while loads and stores of A half 1 take every slot
+  task automatic test_p5();
+    bit [33:0] line;
+    int        first;
+    int        every;
+    longint    worst;
+
+    cycle_limit = 60000;
+    l2.credit_delay_min = 1;
+    l2.credit_delay_max = 1;
+    reset_both();
+
+    for (int round = 0; round < 12; round++) begin
+      line = {26'(5200 + round), 8'(50 + 11 * round)};
+      every = round % 3 == 0 ? 1 : round % 3 == 1 ? 3 : 16;
+      void'(issue(store({line, 6'd0}, 2'd3, random_data())));
+      wait_idle("P5 line");
+      tick(40);
+
+      first = issue(store({line, 1'b1, 5'(8 * (round % 4))}, 2'd3, random_data()));
+      l2.invalidate(line, 1'b0, first, 2 + round % 4);
+      for (int k = 0; k < 120; k++)
+        if (k % every == every - 1)
+          void'(issue(store({line, 1'b1, 5'(8 * random_range(0, 3))}, 2'(random_range(0, 3)),
+                            random_data())));
+        else
+          void'(issue(load({line, 1'b1, 5'(8 * random_range(0, 3))})));
+      wait_idle("P5 stream");
+      wait_l2_quiet("P5 invalidate");
+      if (l2.last_invalidate_latency > worst)
+        worst = l2.last_invalidate_latency;
+      reload_line(line, "P5 reload");
+    end
+    $display("FIGURE p5_invalidate_cycles %0d", worst);
+    if (worst > P5_INVALIDATE_LIMIT)
+      bench_fail($sformatf("P5: an invalidate took %0d cycles under same-half traffic, limit %0d", worst,
+                           P5_INVALIDATE_LIMIT));
+    report_situation("p5_needed_entry_skipped", 12);
+    finish_test();
+  endtask
+
+  // a fill write chosen for a slot that a replay or a late page number then takes
+  task automatic test_fill_slot();
+    bit [33:0] line;
+    bit [33:0] target;
+
+    cycle_limit = 60000;
+    l2.fill_delay_min = 8;
+    l2.fill_delay_max = 8;
+    reset_both();
+    warm_resident(2);
+
+    for (int round = 0; round < 180; round++) begin
+      int      gap = 9 + round % 9;
+      int      variant = round / 9 % 4;
+      access_t access;
+      line = {26'(8192 + round), 2'd0, 6'(40 + round % 16)};
+      target = resident_line(1 + round % 3, round % 2, round / 2 % 2);
+      void'(issue(load({line, 6'd0})));
+
+      // variant 0 comes from an untrained pc, which predicts color 0, variants 1 to 3 bring their page number late
+      access = load(aligned_pa(target, 2'd3), 2'd3, 1'b0, gap);
+      if (variant == 0)
+        access.pc = 9'(9'h180 + round);
+      else
+        access.tlb_delay = variant;
+      void'(issue(access));
+      void'(issue(load(aligned_pa(resident[random_range(0, resident.size() - 1)], 2'd3))));
+      wait_idle("fill slot");
+      if (l2.reads_seen[line] != 1)
+        bench_fail($sformatf("fill slot: line %h read %0d times, expected once", line, l2.reads_seen[line]));
+      reload_line(line, "fill slot reload");
+    end
+    report_situation("fill_slot_taken_by_replay", 4);
+    report_situation("fill_slot_taken_by_late_page_number", 10);
     finish_test();
   endtask
 
@@ -2015,6 +2238,11 @@ module l1d_tb;
       "invalidate_overlap": test_invalidate_overlap();
       "victim":     test_victim();
       "predictor_reset": test_predictor_reset();
+      "p1":         test_p1();
+      "p3":         test_p3();
+      "p4":         test_p4();
+      "p5":         test_p5();
+      "fill_slot":  test_fill_slot();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         finish_run();

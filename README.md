@@ -66,7 +66,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
 | `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage (threshold swaps on the routed database, no new wires), fill and GDS |
 | `make views` | the hand-off views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
-| `make bench` | the twelve testbench runs in Verilator (tb/run.sh) |
+| `make bench` | the 24 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
 | `make model` | the two Murphi models (outside CI) |
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
@@ -84,9 +84,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared.
 - Items that fail today are listed in signoff/pending with their figures.
-- The Murphi counterexamples M1 to M3 and P2 are directed bench cases of their own (`+test=m1`, `m2`, `m3`, `p2`), as is an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`). M1 to M3 fail with the L2 model's rule switched off; p2 and invalidate_overlap were not shown to fail on a bad input, and invalidate_overlap reaches its situation exactly as often as its bound (2). P1, P3, P4, P5 and a fill chosen for a slot that a late page number then takes have no directed case yet. The bench's S1 to S5, R3 and R4 cases cover those rules in other sequences.
-- The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (doc/model.rst).
-- Three mutants in the 'all' draw survive: a BIST comparator stuck at 'no mismatch' (INJECT is applied after the comparator, so only a faulty macro shows it), an inverted clock at one set's replacement-state clock gate (the set loads the same value half a cycle early and reads take the bypass, so the victim does not change), and a change to the drain choice that alters only the drain timing, which the interface leaves free (doc/verification.rst, section Mutants). `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
+- Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its three terms is left out, and invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 24 runs in 36 s on a loaded machine, of which the five new runs take about 4 s.
+- The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
+- Three mutants in the 'all' draw survive (Verification chapter, section Mutants). A BIST comparator stuck at 'no mismatch' cannot be killed through INJECT, because the RTL applies INJECT after the comparators, while the Interface chapter says that INJECT makes BIST expect the inverted data. The RTL does not match the specification there, and only an RTL change or a reworded Registers section settles it. An inverted clock at one set's replacement-state clock gate loads the same value half a cycle early, and every read in that cycle takes the bypass, so no sequence changes the victim. Store-buffer entry 3 left out of the drain choice changes only the drain timing, which the interface leaves free, and all 24 runs pass on it. `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
 - The reference model starts the predictor cleared after every core reset, and `+test=predictor_reset` checks the sweep's clear of the predictor.
 
 ## Documents
