@@ -120,8 +120,10 @@ ci:
 
 # every stage to the GDS and the hand-off views, then the full sign-off;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the activity and IR views follow from its power and IR tables, also when
+# the run fails
 signoff: finish views macro-libs
-	bash scripts/signoff.sh $(SIGNOFF_ARGS)
+	bash scripts/signoff.sh $(SIGNOFF_ARGS); status=$$?; $(MAKE) handoff || status=1; exit $$status
 
 model:
 	$(MAKE) -C model

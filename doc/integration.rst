@@ -1,7 +1,74 @@
 Integration
 ===========
 
-The cache is delivered as one hard block, ``l1d``, hardened flat in ASAP7 with its 12 SRAM macros inside. The die is 287.4 x 229.92 um, the outline fixed at RTL freeze from the routed standard-cell area (see Architecture, section Floorplan). The load-store unit and the TLB connect on the west edge, the L2 on the east edge, and APB and scan on the south edge. Signals use M1 to M7, and M8 and M9 carry the block's power grid. The chip supplies power through bumps placed directly over the block.
+The cache is delivered as one hard block, ``l1d``, hardened flat in ASAP7 with its 12 SRAM macros inside. The die is 287.4 x 229.92 um (66,079 um2), an outline fixed at RTL freeze from the routed standard-cell area (see Architecture, section Floorplan). The load-store unit and the TLB connect on the west edge, the L2 on the east edge, and APB and scan on the south edge. Signals use M1 to M7, and M8 and M9 carry the block's power grid. The chip supplies power through bumps placed directly over the block.
+
+The block is not signed off. The open items of its sign-off stand in ``signoff/pending``, and the README gives the figures of the latest run.
+
+Placement and supply
+--------------------
+
+The block is placed as one macro of 287.4 x 229.92 um. Coordinates in these notes count from its south-west corner. Chip-level signal routing may not cross the block on M1 to M7. M8 and M9 over the block belong to the block's grid and to the chip's bump connections, and no chip wiring may use them.
+
+The supply enters only from bumps directly over the block, on a 50 um grid centred on the die, with VDD and VSS alternating. Every 20 um pad lies wholly on the die, and none lies over the keep-out. Counting columns i and rows j from the south-west grid point, the pad centres are at x = 43.7 + 50i and y = 14.96 + 50j um in block coordinates, and a bump is VDD where i + j is even.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 20 16 16 16 16 16
+
+   * - row (y um)
+     - x 43.7
+     - x 93.7
+     - x 143.7
+     - x 193.7
+     - x 243.7
+   * - 4 (214.96)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 3 (164.96)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 2 (114.96)
+     - VDD
+     - none (keep-out)
+     - VDD
+     - VSS
+     - VDD
+   * - 1 (64.96)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 0 (14.96)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+That is 24 bumps, 13 VDD and 11 VSS. The chip's bump map must put a bump of the stated net at exactly each of these points, because the block's IR drop is signed off with them as its only sources.
+
+The M9 straps are 1.6 um wide, vertical, and repeat every 10 um for each net, so two straps of each net run under every pad. Under a VDD pad centred at x the VDD straps lie at x - 7.5 and x + 2.5 um, and under a VSS pad the VSS straps lie at x - 2.5 and x + 7.5 um. Sign-off feeds each bump's current into both straps of its net along the middle 16 um of the pad (from y - 8 to y + 8 um), so the chip's pad and its via array to M9 must cover at least that length of both straps of its rail. A pad that contacts one strap, or a shorter length, carries the same current through less metal, and the block's drop is then no longer the signed-off figure.
+
+Keep-out
+~~~~~~~~
+
+The block leaves a keep-out of 20 x 20 um centred at (95.8, 114.96) um, a third of the way in from the west edge at mid-height, for the thermal and process monitor of the sensor network. It spans x 85.8 to 105.8 um and y 104.96 to 124.96 um. It contains no cells and no wiring on M1 to M7, and only the block's M8 and M9 straps cross it. The bump over it is left out. The block provides no signal path into the keep-out, because M1 to M7 around it belong to the block and M8 and M9 carry power, so the connection of the monitor to the sensor network must be planned at chip level.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+Static drops add through a hierarchy, so the chip's limit is shared between its levels. The block's own share is the specification's 2.4% of the supply at the power of the power-virus run (16.8 mV at 0.7 V), which is 3% at 1.25 times that power. It counts from the block's bumps, taken as ideal sources, to every cell and macro pin. The drop in the package, the bumps and any chip-level grid comes on top, and must fit in what remains of the chip's limit. The block's drop per rail at the closing run, with its worst points, is in the IR views (see Hand-off views).
+
+The macro power in that budget is 70 mW (8 x 8 mW + 4 x 1.5 mW), counted in full for every macro whatever its enable rate. This is an estimate, because the macros have no characterized power. The block's total power at the virus workload, by group, is in the activity view.
 
 Ports
 -----
@@ -55,7 +122,7 @@ Port budgets count from the mean clock arrival at the block's port registers. Th
      - none
      -
 
-In shift mode every port is held to 4 ns of the 10 ns period. Every port is registered at the block edge except ``ls_req_pc``, which feeds the color predictor directly and has the same 445 ps budget. The pin positions are set by the floorplan script, and the LEF view gives them.
+In shift mode every port is held to 4 ns of the 10 ns period. In functional mode ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_in`` and ``scan_out`` are timed to the load-store budget of 445 ps. Every port is registered at the block edge except ``ls_req_pc``, which feeds the color predictor directly and has the same 445 ps budget. The pin positions are set by the floorplan script (see Architecture, section Pins), and the LEF view gives them.
 
 Clocks and resets
 -----------------
@@ -91,24 +158,17 @@ The L2 side of the links is part of the contract in the Interface chapter, secti
 
 The L2 may hold a read to a line that it is invalidating elsewhere. The eviction and invalidate channels never wait for the request channel, so this cannot deadlock.
 
-Keep-out and bumps
-------------------
+Timing model
+------------
 
-The block leaves a keep-out of 20 x 20 um, centred at (W/3, H/2) of its die, for the thermal and process monitor of the sensor network. On the trial die it spans x 81.67 to 101.67 and y 100 to 120. It contains no cells and no wiring on M1 to M7. Only the M8 and M9 power straps cross it. The block provides no signal path into the keep-out, because M1 to M7 around it belong to the block and M8 and M9 carry power, so the connection of the monitor to the sensor network must be planned at chip level.
+Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on the inputs. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The chip must therefore apply its own driver and load to the block's ports. The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and each view's parasitics come from an extraction of the final layout in the same run.
 
-The block is signed off with its supply fed from bumps on a 50 um grid with a point at the die centre, VDD and VSS alternating, every 20 um pad wholly on the die and none over the keep-out. On the trial die that is 24 bumps (13 VDD, 11 VSS), listed in Architecture, section Power grid and bumps. The chip's bump map must put its VDD and VSS bumps at exactly these points, because the block's IR drop is signed off with them as its sources. Each bump is taken to contact both M9 straps of its rail under its pad along the middle 16 um of the pad, so the chip's pad and its via to M9 must cover at least that length of both straps.
-
-IR drop budget
---------------
-
-Static drops add through a hierarchy, so the chip's limit is shared between its levels. The block's own share is the specification's 2.4% of the supply at the measured power of the power-virus run (16.8 mV at 0.7 V), which is 3% at 1.25 times that power. It counts from the block's bumps, taken as ideal sources, to every cell and macro pin. The drop in the package, the bumps and any chip-level grid comes on top, and must fit in what remains of the chip's limit.
-
-The block's macro power in that budget is 70 mW (8 x 8 mW + 4 x 1.5 mW). This is an estimate, because the macros have no characterized power.
+The macro arcs in every corner come from the kit's single typical view with a 10% derate, so the timing model is an estimate at the macros, and so is every path of the block that starts or ends at a macro. The model contains the port arcs and the clock insertion delay but not the paths inside the block, so a flat run with the block's netlist and SPEF is the check of the block in its chip.
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views into ``build/l1d/views/`` from the final database ``build/l1d/7_final.odb``.
+``make views`` writes the layout and timing views into ``build/l1d/views/`` from the final database ``build/l1d/7_final.odb``. ``make handoff`` adds the activity and IR views from the power and IR tables of the full sign-off run in ``build/signoff/l1d/`` and from the RTL testbench's ``+test=virus`` run with a SAIF trace in ``build/l1d/activity/``. ``make signoff`` runs it after the sign-off, whatever the verdict.
 
 .. list-table::
    :header-rows: 1
@@ -116,16 +176,16 @@ Hand-off views
 
    * - view
      - file
-     - notes
+     - contents
    * - GDS
      - ``l1d.gds``
-     - full layout, with the kit's cells and macros merged
+     - full layout, with the kit's cells merged. The kit has no layout for the macros, so they are empty cells.
    * - LEF
      - ``l1d.lef``
      - abstract with the signal pins, obstructions on M1 to M7 and the supply on M9
    * - Liberty
      - ``l1d_SS.lib``, ``l1d_FF.lib``
-     - timing model per corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
+     - timing model per corner (see Timing model)
    * - netlist
      - ``l1d.v``
      - final netlist after routing and ECOs, without taps and fill
@@ -135,7 +195,26 @@ Hand-off views
    * - SDC
      - ``l1d_func.sdc``, ``l1d_shift.sdc``
      - the block's constraints by mode, written by the timer from the final layout, with the port delays anchored to the final tree
+   * - activity
+     - ``l1d_activity.md``
+     - window of the virus run in cycles and ns, toggle rates by clock and by unit, clock-gate and macro enable rates, and power by group (clock tree, flops, other logic, macros at their stated power)
+   * - IR maps
+     - ``l1d_ir_VDD.png``, ``l1d_ir_VSS.png``
+     - static drop per rail at 1 um pixels, blue for no drop to red for the rail's worst drop, with the macros, the keep-out, the macro clock pins and the hot spots marked
+   * - IR hot spots
+     - ``l1d_ir_VDD.txt``, ``l1d_ir_VSS.txt``
+     - worst drop per rail and the top hot spots, each with its nearest macro and instance, then every macro clock pin and its clock buffer with their drop, nearest the keep-out first
 
-The IR map and the activity of the ``+test=virus`` run are not views. They are written by the sign-off run into ``build/signoff/l1d/`` (folders ``ir`` and ``power``), and the run records in ``runs/`` carry a picture and a summary of each.
+The activity and IR figures are estimates, because they rest on the stated macro power and on the macros' typical-only model. The toggle rates come from a zero-delay simulation of the RTL over the measured phase of the virus run (from ``virus_start_ns`` to ``virus_end_ns`` of the testbench), with netlist flops matched to RTL register bits by name. The power figures come from sign-off's simulation of the final netlist over the window that the power settings of the sign-off configuration give, which the activity view states.
 
-Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on the inputs. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The macro arcs in every corner come from the kit's single typical view with a 10% derate, so the timing model is an estimate at the macros. The chip is timed against these models, which leave out the paths inside the block, so a flat run with the netlist and SPEF is the check of the block in its chip.
+Not checked
+-----------
+
+The following is not checked by the block's sign-off or by these notes, and is left to chip integration.
+
+- Drop in the package, the bumps and the chip grid, and whether the chip's pads and vias cover the middle 16 um of both straps of their rail.
+- Flat timing of the block in its chip. Sign-off does not hold the Liberty views against the layout, and the views leave out paths inside the block.
+- Macro timing and power at any corner other than the kit's typical view, and current density in the grid, for which the kit has no limits.
+- Glitch power, which neither the power check nor the activity view counts.
+- The connection of the monitor in the keep-out to the sensor network.
+- DRC and LVS of the GDS with the macros' own layout, which the kit does not provide.

@@ -32,6 +32,7 @@ function_pid=$!
 check flow make ci-flow
 check early make early
 check floorplan make check-floorplan
+check views make check-views
 # every bench run, the directed ones too; sign-off takes at most 12 runs
 check bench env L1D_TB_BUILD=build/ci/tb make bench
 

@@ -62,9 +62,12 @@ from = ["u_apb_regs.run_inject"]
 to = ["bist_inject"]
 reason = "fault-inject mask, written with the request and held until the next start; clk loads it only in the first cycle of the synchronized run_request (u_request_sync)"
 
+# power over the virus run's measured phase, without reset, warm-up and drain
 [power]
 mode = "func"
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
