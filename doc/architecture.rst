@@ -501,7 +501,7 @@ Pins are placed by script on their edge, in groups in data-flow order, alternati
 Keep-out
 ~~~~~~~~
 
-The keep-out is 20 x 20 um, centred at (W/3, H/2) of the die, which is (91.67, 110) on the trial die. It holds the sensor network's thermal and process monitor. It is a hard placement blockage and a routing blockage on M1 to M7. M8 and M9 carry only power and may cross it.
+The keep-out is 20 x 20 um, centred at (W/3, H/2) of the die, which is (95.8, 114.96) on the final outline (x 85.8 to 105.8 and y 104.96 to 124.96 um). It holds the sensor network's thermal and process monitor. It is a hard placement blockage and a routing blockage on M1 to M7. M8 and M9 carry only power and may cross it.
 
 Power grid and bumps
 --------------------
@@ -533,7 +533,7 @@ Signals use M1 to M7. Nothing on M1 to M7 enters the keep-out.
 
 Bumps lie on a 50 um grid with a grid point at the centre of the die, at every point whose 20 um pad lies wholly on the die. A bump whose pad would overlap the keep-out is left out. Counting columns i and rows j from the south-west grid point, a bump is VDD where i + j is even and VSS elsewhere. The M9 straps run two of each supply under every pad, and each bump feeds its rail's two M9 straps along the middle 16 um of its pad: sign-off takes a feed point every 4 um on each strap there, ten points a bump.
 
-On the trial die the centre is (137.5, 110). Pads fit for centres from 10 to 265 in x and from 10 to 210 in y, which gives 5 columns at x = 37.5 + 50i and 5 rows at y = 10 + 50j. The pad at (87.5, 110), column 1 and row 2, spans x 77.5 to 97.5 and y 100 to 120 and overlaps the keep-out, so it is left out. That leaves 24 bumps, 13 VDD and 11 VSS. The bottom and top rows touch the die edges, so a die less than 220 um high has only four rows. Every point of the die is within 71 um of a bump of each rail. The worst points are the corners, whose nearest VSS bump is 71 um away.
+On the final outline of 287.4 x 229.92 um the centre is (143.7, 114.96). Pads fit for centres from 10 to 277.4 in x and from 10 to 219.92 in y, which gives 5 columns at x = 43.7 + 50i and 5 rows at y = 14.96 + 50j. The pad at (93.7, 114.96), column 1 and row 2, spans x 83.7 to 103.7 and y 104.96 to 124.96 and overlaps the keep-out, so it is left out. That leaves 24 bumps, 13 VDD and 11 VSS. The trial die of 280 x 224 um had the same pattern about its own centre.
 
 IR drop
 -------
