@@ -1,0 +1,107 @@
+Run 10: the closing run on the frozen outline
+=============================================
+
+Run 10 builds the frozen RTL (commit fc45869) from an empty build/ on the 287.4 x 229.92 um outline, with the tree changes below, and routes to the router's own end. build/ was emptied at the start. ``make place`` built the first five stages, the tree trials below read its placed database in folders of their own, and ``make finish views macro-libs`` then continued in the same build/ from the tree onward with the scripts of commit 9203053. The stage stamps show that no stage before the tree was built again.
+
+Clock tree
+----------
+
+Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Six trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with a list of every clock pin's arrival, slew and branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against run 09's tree
+     - skew at SS, flops and macros
+     - skew at FF
+     - earliest and latest sink at SS
+   * - 0
+     - none (run 09's method, macro lead 35 ps)
+     - 74.1 ps
+     - 67.6 ps
+     - ``u_tag0`` 414.2, ``beat_count[2]`` 488.2 ps
+   * - 1
+     - each branch more than 15 ps after the median flop hung on an earlier tree net (251 branches), early gated branches delayed to the median
+     - 113.7 ps
+     - 87.6 ps
+     - ``s3_half`` 406.3, ``g_set[53].state[0]`` 520.0 ps
+   * - 2
+     - trial 1 with ``-balance_levels``
+     - 113.7 ps
+     - 87.6 ps
+     - identical to trial 1
+   * - 3
+     - trial 1 with a sink cluster diameter of 35 um
+     - 143.3 ps
+     - 90.3 ps
+     - ``s3_half`` 389.4, ``entry_data[1591]`` 532.7 ps
+   * - 4
+     - 87 branches more than 25 ps after the median moved earlier, flops on the trunk moved to leaf nets, macro lead 20 ps
+     - 139.1 ps
+     - 94.1 ps
+     - ``s3_byte_enable[3]`` 363.2, ``beat_count[2]`` 502.3 ps
+   * - 5
+     - trial 4 with a macro lead of 10 ps
+     - 137.2 ps
+     - 92.5 ps
+     - as trial 4
+   * - 6 (kept)
+     - flops on the trunk given a BUFx2 of their own, macro lead 20 ps
+     - 73.8 ps
+     - 61.4 ps
+     - ``s3_half`` 418.1, ``bist_mismatch[11]`` 491.9 ps
+
+Every move of a branch to an earlier net loads that net and delays all that lies under it. Trial 1 moved a quarter of the branches, and the branches left under the loaded nets became the new late tail (the tag-match state flops at 520 ps). ``-balance_levels`` changed nothing on this tree. A smaller cluster diameter gave more leaf buffers and a wider spread. Trial 4 moved the trunk flops to leaf nets whose arrival was read before the balance buffers went in, and they landed at 363 ps. The kept tree therefore leaves the branches as the builder and the delay buffers place them, and changes two things only:
+
+- Three flops hung straight on an upper tree net (``clkbuf_5_13__f_clk_regs``) and on a wire buffer of the clock repair, with 121.0, 101.5 and 83.0 ps of clock-pin slew at SS. Those over 80 ps get a BUFx2 of their own. Their worst slew is now 83.0 ps on ``s3_half``, whose net gained macro clock buffers after the check. The buffer puts ``bist_mismatch[11]`` at 491.9 ps, the latest sink.
+- The macro lead is 20 ps in place of 35, so the tag macros (414 to 434 ps in trial 0) are no longer the earliest sinks. The macros now lie at 431.9 to 463.4 ps. The hookup picks the tree net nearest in arrival, and the tag macros end up 10 to 19 ps after their drivers.
+
+The branch balance that would move the late tail (``beat_count``, the line-buffer fill branches, the store-buffer byte gates at 473 to 486 ps) without loading the nets above it, for example with a buffer of its own at each moved gate, was not built in this run.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 10
+   * - after the tree: setup at SS, hold at SS and FF
+     - +7.0, +14.9 and +7.9 ps
+     - +4.6, +21.0 and +7.9 ps
+   * - after global route: setup at SS, hold at SS and FF
+     - +20.7, +17.4 and +10.0 ps
+     - +11.5, +10.0 and +10.0 ps
+   * - overflow, utilization
+     - 0, 53%
+     - 0, 53%
+   * - repair at global route
+     - 203 s
+     - 660 s
+
+The worst setup path after global route runs from ``s2_set[2]`` to the victim-line register of the L2 link, ``u_l2_link.fb_victim_line[22]``, across the mid channel. Repair at global route aims at 25 ps of setup margin and reached 11.5 ps.
+
+.. image:: 10-closure/layout-grt.png
+
+Detailed route
+--------------
+
+The route runs on 12 threads with the iteration limit of 64, and nothing else of weight beside it. Its progress is read from make's output (``Completing N%``, ``Number of violations``, DRT-0267), because the router's log file is written in large blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers at its end
+     - elapsed
+     - CPU time
+     - peak memory
+   * - 0
+     - 26,109
+     - 46:04
+     - 8:40:00
+     - 35.2 GB
+
+The first iteration leaves about as many markers as run 09's (25,622) but took 46 minutes against 25, with 8:40 hours of CPU time against 4:48. Synthesis to placement took 18 minutes here and about 20 in run 09, so the router's work, not the machine's speed in general, made the difference, and its cause was not found.
