@@ -57,7 +57,7 @@ Figures of the run: setup +5.4 ps and hold +5.2 ps worst, 52,400 timed endpoints
 
 The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator`, Icarus Verilog (`iverilog`, for the scan shift and four-state simulations), a Python with the `klayout` module (`$PYTHON_EXE`, for the GDS) and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check with its two bad cases, and prints a closing line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 24 bench runs, and prints a closing line of passed and failed checks.
 
 The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage included, and the hand-off views (`ROUTED_DB=...` names another routed database for fill and GDS), then runs `signoff run signoff/l1d.toml` and the project's own checks for what signoff does not measure: the scan shift simulation, the four-state simulation, the scan chain, utilization, SLVT and skew checks, the floorplan check and the check of the macro Liberty copy. Each own check runs its bad cases too. An own check that fails is open only under a row of its key in signoff/pending. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
@@ -65,11 +65,13 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
 | `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage (threshold swaps on the routed database, no new wires), fill and GDS |
-| `make views` | the hand-off views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
+| `make views` | the layout and timing views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
+| `make handoff` | the activity view and the IR maps and hot-spot lists per rail, from the tables of the full sign-off run (`make signoff` runs it) |
 | `make bench` | the 24 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
 | `make model` | the two Murphi models (outside CI) |
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
+| `make check-views` | the activity and IR generators on a small hand-made layout, then their 11 bad inputs |
 | `make ci` | the CI checks |
 | `make signoff` | every stage, the views and the full sign-off |
 
@@ -79,10 +81,10 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 - Detailed routing has not yet run to its end. Run 08 stopped after the first iteration, which left about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 in the dense standard-cell areas (front end and mid channel), and a second iteration ran at a third of the first one's pace and was stopped. The machine has no swap, and the router's memory (32 to 36 GB) grows with the area routed. The route now runs up to 64 iterations. On the frozen outline (run 09) the first iteration took 25 minutes and left 25,622 markers, the second took 35 minutes and left 4,148, and the third had 3,024 at its half-way point when it was stopped, with a peak of 38.6 GB on 12 threads. A full route is therefore expected to converge, but none has yet run to its end. Routing, DRC and LVS fail on run 08's layout (figures in signoff/pending).
 - A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Repairs that need new or moved cells (skew, macro clock leads) wait for a route that converges.
-- The clock tree is built with the method of run 08. The planned tree (gated and ungated branches balanced, the macro hookup inside the balance, the clock slew limit with margin in the tree builder) is not yet written. Core-domain skew is 109.0 ps at SS against 80 ps on the routed SPEF of run 08 (84.3 ps at FF). The latest flops are the `g_fill[1]` line-buffer branch and `beat_count[0]` (about 520 to 533 ps), the earliest pins the tag macros (424 to 435 ps, clocked ahead on purpose) and one flop on a high tree level. The data macros sit 3.5 to 25.9 ps ahead of their drivers at SS instead of 30 to 40.
-- One clock pin (`u_line_buffers.beat_data[248]`) slews at 61.4 ps at TT against 60 ps in run 08. Its driver is a BUFx12f with 11 sinks. The ECO stage leaves clock cells alone, so this pin stays over the limit.
+- Core-domain skew is the open item of the clock tree. Run 08's tree read 109.0 ps at SS on the routed SPEF (84.3 ps at FF) against 80 ps, and its placement estimate on the frozen outline reads 74.1 ps, so routing adds about 35 ps. Run 10 tried five changes to the branch balance from one placed database (runs/10-closure.rst, section Clock tree). Moving late branches to earlier tree nets loaded those nets and widened the skew to 113.7 to 143.3 ps, and `-balance_levels` changed nothing. The kept tree gives the flops on upper tree nets a buffer of their own (121.0 and 101.5 ps of clock-pin slew at SS before) and lowers the macro lead to 20 ps, for 73.8 ps at SS and 61.4 ps at FF as placement estimates. A balance that moves the late tail (`beat_count`, the line-buffer fill branches, the store-buffer byte gates) without loading the nets above it is not yet written.
+- One clock pin (`u_line_buffers.beat_data[248]`) slewed at 61.4 ps at TT against 60 ps in run 08, driven by a BUFx12f with 11 sinks. The flow reads only SS and FF, and the tree stage now buffers every flop whose clock pin slews over 80 ps at SS. Whether that keeps every pin under 60 ps at TT is known only from sign-off's clocks check, which has not run on the frozen outline.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
-- IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared.
+- IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared. Their generators (`make handoff`) have run only on a small hand-made layout and their bad inputs. The first trial of the activity generator on the RTL's virus run (23,832 ns, 21,451 cycles) read 0.045 toggles per flop per cycle on clk, so the virus workload is mild on flops. Sign-off's power now covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`), where it covered the whole run with its reset, warm-up and drain before.
 - Items that fail today are listed in signoff/pending with their figures.
 - Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its three terms is left out, and invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 24 runs in 36 s on a loaded machine, of which the five new runs take about 4 s.
 - The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
