@@ -103,5 +103,39 @@ The route runs on 12 threads with the iteration limit of 64, and nothing else of
      - 46:04
      - 8:40:00
      - 35.2 GB
+   * - 1
+     - 3,941
+     - 69:09
+     - 13:09:59
+     - 39.2 GB
 
-The first iteration leaves about as many markers as run 09's (25,622) but took 46 minutes against 25, with 8:40 hours of CPU time against 4:48. Synthesis to placement took 18 minutes here and about 20 in run 09, so the router's work, not the machine's speed in general, made the difference, and its cause was not found.
+The first two iterations leave about as many markers as run 09's (25,622 and 4,148), but each took about twice as long, with about twice the CPU time (8:40 and 13:10 hours against 4:48 and 6:44). Synthesis to placement took 18 minutes here and about 20 in run 09, on 4 threads, so the stages before the route are not slower. The cause of the slower route was not found. Memory peaked at 39.2 GB of the 47 GB, in the second iteration as in run 09.
+
+Global-route trial for the next route
+-------------------------------------
+
+Run 09's markers after the second iteration lay mostly on M2 (1,512 end-of-line keep-outs, 350 end-of-line spacings, 161 shorts) and M3 (560 spacings), in the dense standard-cell areas, while the global route left M6 and M7 at 13% and 8% of their capacity. A trial global route from run 10's tree database kept more of M2 and M3 spare (layer adjustments of 0.5 on M2 and 0.4 on M3 in place of 0.25, which stays on M4 to M7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - trial
+   * - M2 and M3 demand (global-route units)
+     - 334,663 and 480,626
+     - 258,812 and 417,354
+   * - M4 to M7 demand
+     - 746,719
+     - 904,210
+   * - wire, overflow
+     - 1,023,751 um, 0
+     - 1,039,808 um, 0
+   * - setup at SS, hold at SS and FF after repair
+     - +11.5, +10.0 and +10.0 ps
+     - +5.7, +26.4 and +10.0 ps
+   * - global route and repair
+     - 77 s and 660 s
+     - 274 s and 748 s
+
+The trial moves 23% of the M2 demand and 13% of the M3 demand to the upper layers for 1.6% more wire and 5.8 ps of setup. Whether it shortens the detailed route can only be judged on a route, which did not run.
