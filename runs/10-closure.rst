@@ -62,7 +62,7 @@ Every move of a branch to an earlier net loads that net and delays all that lies
 - Three flops hung straight on an upper tree net (``clkbuf_5_13__f_clk_regs``) and on a wire buffer of the clock repair, with 121.0, 101.5 and 83.0 ps of clock-pin slew at SS. Those over 80 ps get a BUFx2 of their own. Their worst slew is now 83.0 ps on ``s3_half``, whose net gained macro clock buffers after the check. The buffer puts ``bist_mismatch[11]`` at 491.9 ps, the latest sink.
 - The macro lead is 20 ps in place of 35, so the tag macros (414 to 434 ps in trial 0) are no longer the earliest sinks. The macros now lie at 431.9 to 463.4 ps. The hookup picks the tree net nearest in arrival, and the tag macros end up 10 to 19 ps after their drivers.
 
-In trial 6 the flops behind clock gates arrive at 451.9 ps on average and the ungated ones at 433.0 ps, because only gated branches are delayed. Trial 7, run beside the route, gave the early ungated leaves a buffer of their own master: the two means became equal (454.9 and 454.5 ps), but the flops still spread from 432.4 to 487.6 ps between the 1st and 99th percentiles, as in trial 6 (418.3 to 473.6 ps), and the latest flop moved to 510.5 ps. The spread within each kind of branch, about 55 ps, is the tree builder's, and no change to the balance tried here narrows it.
+In trial 6 the flops behind clock gates arrive at 451.9 ps on average and the ungated ones at 433.0 ps, because only gated branches are delayed. Trial 7, run beside the route, gave the early ungated leaves a buffer of their own master: the two means became equal (454.9 and 454.5 ps), but the flops still spread from 432.4 to 487.6 ps between the 1st and 99th percentiles, against 419.4 to 473.5 ps in trial 6, and the latest flop moved to 510.5 ps. The spread within each kind of branch, about 55 ps, is left by the tree builder, and no change to the balance tried here narrows it.
 
 The branch balance that would move the late tail (``beat_count``, the line-buffer fill branches, the store-buffer byte gates at 473 to 486 ps) without loading the nets above it, for example with a buffer of its own at each moved gate, was not built in this run.
 
