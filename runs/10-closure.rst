@@ -146,3 +146,5 @@ Run 09's markers after the second iteration lay mostly on M2 (1,512 end-of-line 
      - 274 s and 748 s
 
 The trial moves 23% of the M2 demand and 13% of the M3 demand to the upper layers for 1.6% more wire and 5.8 ps of setup. Whether it shortens the detailed route can only be judged on a route, which did not run.
+
+The trial setting is taken into flow/grt.tcl for the next route, on this evidence at global route. Run 10's route continues with the setting it started with.
