@@ -106,3 +106,13 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - router markers 25,622, 4,148 and 3,024 (third iteration at 50%)
      - 9,669
      - 09-outline.rst
+   * - 10
+     - as run 09, flops on the trunk buffered, macro lead 20 ps, from an empty build/
+     - ROUTE_STAGE
+     - +11.5 (global route)
+     - 0
+     - +10.0 at SS and FF (global route)
+     - 0
+     - ROUTE_MARKERS
+     - 9,696
+     - 10-closure.rst

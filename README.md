@@ -2,27 +2,27 @@
 
 Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache of one application core, hardened flat in ASAP7 as the block `l1d` at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It takes one load or store per cycle from the load-store unit, predicts the two page-color bits of the set index from the PC so that its 12 SRAM macros are read while the TLB translates, and replays an access once when the prediction was wrong. Misses, writebacks and invalidates go to the L2 over credit-based links, and an APB port starts the March C- BIST of all 12 macros.
 
-![l1d after detailed route and the ECO stage, run 08, 280 x 224 um](runs/08-eco/layout-routed.png)
+![l1d after global route on the frozen outline of 287.4 x 229.92 um, run 10](runs/10-closure/layout-grt-small.png)
 
-The block is in its first full pass. The RTL is frozen at full size (see RTL freeze below), and the flow now builds the frozen outline of 287.4 x 229.92 um (run 09, global route, no overflow, +20.7 ps of setup at SS as an estimate). The layout figures below are still those of run 08 on the trial die of 280 x 224 um, the last layout that reached sign-off. The 8-entry design has scan chains, clock trees, one detailed-route pass, an ECO stage on the routed database, fill, GDS and hand-off views, and a full sign-off run on that layout (run 08, see Sign-off run below). Timing, slew, IR, structure and crossings pass sign-off. Detailed routing leaves about 26,000 markers after its first pass, so routing, DRC and LVS fail, and the block is **not signed off**.
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). The last layout that reached sign-off is run 08, on the trial die of 280 x 224 um, after one detailed-route pass: timing, slew, IR, structure and crossings passed there, and routing, DRC, LVS, one clock pin's slew and the own skew check failed. On the frozen outline, run 10 (runs/10-closure.rst) reached global route with no overflow and +11.5 ps of setup at SS (an estimate), and its detailed route ROUTE_STATUS. Core-domain skew is over its 80 ps limit in every tree built so far, and no sign-off run has yet read a layout of the frozen outline.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 1.111 ns | no negative slack | +2.8 ps after the tree, +2.1 ps after global route (estimates) | run 08 |
-| hold at SS and FF | no negative slack | +15.7 and +10.0 ps after global route (estimates) | run 08 |
+| setup at SS, 1.111 ns | no negative slack | +4.6 ps after the tree, +11.5 ps after global route (estimates) | run 10, scripts of commit 9203053 |
+| hold at SS and FF | no negative slack | +10.0 and +10.0 ps after global route (estimates) | run 10, scripts of commit 9203053 |
 | setup and hold, routed and extracted, both modes | no negative slack | setup +5.4 ps at SS (+164.3 at TT, +224.8 at FF); hold +7.0, +14.3 and +5.2 ps at SS, TT and FF, in func and shift | run 08, signoff `slack` |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass: no pin over its slew or capacitance limit at SS, TT or FF, and every port has a buffer | run 08, signoff `electrical` |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus` |
-| placed cells | about 49,000 (ceiling 98,000) | 49,661 after placement, 57,749 after global route (taps and macros apart) | run 08 |
-| utilization of the 5:4 outline | 53% | 55.9% after global route on 280 x 224 um; the outline for 53% is 287.4 x 229.92 um (see RTL freeze) | run 08, `scripts/check_utilization.tcl` |
+| placed cells | about 49,000 (ceiling 98,000) | 49,787 after placement, 57,623 after global route (taps and macros apart) | run 10, scripts of commit 9203053 |
+| utilization of the 5:4 outline | 53% | 53% after global route on 287.4 x 229.92 um (9,695.7 um2 of standard cells without taps) | run 10, the flow's area report |
 | local density at placement | at most 60% | 43.7% | run 07 placement, kept in run 08 |
-| SLVT share | at most 32% of cells | 0.78% of 57,749 cells after the ECO stage | run 08, `scripts/check_slvt.tcl` |
-| core-domain skew | at most 80 ps | 109.0 ps at SS over flops and macros (104.4 ps over flops alone) and 84.3 ps at FF, on the routed SPEF | run 08, `scripts/check_skew.tcl` |
-| macro clock lead | 30 to 40 ps ahead of the driving flops | 30.0 to 41.9 ps for the tag macros, 3.5 to 25.9 ps for the data macros, at SS on the routed SPEF | run 08, `scripts/check_skew.tcl` |
+| SLVT share | at most 32% of cells | 0.82% of 57,623 cells after global route (0.78% after run 08's ECO stage) | run 10, the flow's area report |
+| core-domain skew | at most 80 ps | 109.0 ps at SS over flops and macros (104.4 ps over flops alone) and 84.3 ps at FF, on the routed SPEF of run 08; 73.8 ps at SS and 61.4 ps at FF after run 10's tree, as placement estimates | runs 08 and 10, `scripts/check_skew.tcl` |
+| macro clock lead | 20 ps planned since run 10 (30 to 40 before), within the skew limit | 30.0 to 41.9 ps for the tag macros, 3.5 to 25.9 ps for the data macros, at SS on the routed SPEF of run 08; -19.3 to +21.1 ps after run 10's tree (placement estimate) | runs 08 and 10, `scripts/check_skew.tcl`, the tree stage's macro report |
 | scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 08, `scripts/check_scan.tcl`, `make scan-shift` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
@@ -30,7 +30,7 @@ The block is in its first full pass. The RTL is frozen at full size (see RTL fre
 | coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
-The layout figures come from run 08 (runs/08-eco.rst): RTL of commit fc45869, placement of run 07 (scripts of commit eccd502), tree and global route with the scripts of commit dd16bce, detailed route with those of commit 8e61884, the ECO stage, fill, GDS and views with those of commit 779dcfb, and the sign-off run described below with the configuration of commit 5d19662. Run 07 (runs/07-full-pass.rst) gives the before figures. The function figures come from CI (coverage and mutants unchanged since commit 37f206b). Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
+The figures marked run 10 come from runs/10-closure.rst: RTL of commit fc45869, built from an empty build/ with the flow scripts of commit 9203053 up to global route. The routed and sign-off figures still come from run 08 (runs/08-eco.rst) on the trial die: RTL of commit fc45869, placement of run 07 (scripts of commit eccd502), tree and global route with the scripts of commit dd16bce, detailed route with those of commit 8e61884, the ECO stage, fill, GDS and views with those of commit 779dcfb, and the sign-off run described below with the configuration of commit 5d19662. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` with the bench of commit 4eb9c35 (27 of 30 mutants and 20 of 20 in control, as since commit 37f206b). Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
 
 ## RTL freeze
 
