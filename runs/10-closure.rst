@@ -6,7 +6,7 @@ Run 10 builds the frozen RTL (commit fc45869) from an empty build/ on the 287.4 
 Clock tree
 ----------
 
-Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Eight trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with a list of every clock pin's arrival, slew and branch.
+Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Eight trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with ``scripts/clock_sinks.tcl``, which lists every clock pin with its arrival, slew and branch.
 
 .. list-table::
    :header-rows: 1
