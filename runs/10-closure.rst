@@ -6,7 +6,7 @@ Run 10 builds the frozen RTL (commit fc45869) from an empty build/ on the 287.4 
 Clock tree
 ----------
 
-Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Eight trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with ``scripts/clock_sinks.tcl``, which lists every clock pin with its arrival, slew and branch.
+Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Ten trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with ``scripts/clock_sinks.tcl``, which lists every clock pin with its arrival, slew and branch.
 
 .. list-table::
    :header-rows: 1
@@ -56,13 +56,23 @@ Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of th
      - 99.7 ps (83.4 over flops)
      - 81.4 ps
      - ``u_tag2`` 410.8, ``beat_count[0]`` 510.5 ps
+   * - 8
+     - trial 6 with a sink cluster diameter of 35 um, without repair
+     - 116.8 ps
+     - 100.3 ps
+     - ``s3_half`` 416.5, ``beat_data[572]`` 533.3 ps
+   * - 9
+     - trial 6 with BUFx8 and BUFx12f alone in the tree (no BUFx4), without repair
+     - 73.1 ps
+     - 62.2 ps
+     - ``color[605]`` 420.2, ``bist_mismatch[11]`` 493.2 ps
 
 Every move of a branch to an earlier net loads that net and delays all that lies under it. Trial 1 moved a quarter of the branches, and the branches left under the loaded nets became the new late tail (the tag-match state flops at 520 ps). ``-balance_levels`` changed nothing on this tree. A smaller cluster diameter gave more leaf buffers and a wider spread. Trial 4 moved the trunk flops to leaf nets whose arrival was read before the balance buffers went in, and they landed at 363 ps. The kept tree therefore leaves the branches as the builder and the delay buffers place them, and changes two things only:
 
 - Three flops hung straight on an upper tree net (``clkbuf_5_13__f_clk_regs``) and on a wire buffer of the clock repair, with 121.0, 101.5 and 83.0 ps of clock-pin slew at SS. Those over 80 ps get a BUFx2 of their own. Their worst slew is now 83.0 ps on ``s3_half``, whose net gained macro clock buffers after the check. The buffer puts ``bist_mismatch[11]`` at 491.9 ps, the latest sink.
 - The macro lead is 20 ps in place of 35, so the tag macros (414 to 434 ps in trial 0) are no longer the earliest sinks. The macros now lie at 431.9 to 463.4 ps. The hookup picks the tree net nearest in arrival, and the tag macros end up 10 to 19 ps after their drivers.
 
-In trial 6 the flops behind clock gates arrive at 451.9 ps on average and the ungated ones at 433.0 ps, because only gated branches are delayed. Trial 7, run beside the route, gave the early ungated leaves a buffer of their own master: the two means became equal (454.9 and 454.5 ps), but the flops still spread from 432.4 to 487.6 ps between the 1st and 99th percentiles, against 419.4 to 473.5 ps in trial 6, and the latest flop moved to 510.5 ps. The spread within each kind of branch, about 55 ps, is left by the tree builder, and no change to the balance tried here narrows it.
+In trial 6 the flops behind clock gates arrive at 451.9 ps on average and the ungated ones at 433.0 ps, because only gated branches are delayed. Trial 7, run beside the route, gave the early ungated leaves a buffer of their own master: the two means became equal (454.9 and 454.5 ps), but the flops still spread from 432.4 to 487.6 ps between the 1st and 99th percentiles, against 419.4 to 473.5 ps in trial 6, and the latest flop moved to 510.5 ps. Trials 8 and 9, also beside the route, changed the tree builder's own settings on top of trial 6. A smaller cluster diameter widened the spread, and a tree without BUFx4 left it where it was (421.2 to 476.6 ps between the 1st and 99th percentiles). The spread within each kind of branch, about 55 ps, is left by the tree builder, and no change to the balance or to the builder's settings tried here narrows it.
 
 The branch balance that would move the late tail (``beat_count``, the line-buffer fill branches, the store-buffer byte gates at 473 to 486 ps) without loading the nets above it, for example with a buffer of its own at each moved gate, was not built in this run.
 
