@@ -125,6 +125,23 @@ The route runs on 12 threads with the iteration limit of 64, and nothing else of
      - 69:09
      - 13:09:59
      - 39.2 GB
+   * - 2
+     - 2,430
+     - 41:47
+     - 7:13:18
+     - 34.1 GB (39.2 GB peak so far)
+
+After the third iteration the markers are still on M2 and M3 in the main:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     60      0     21      0      2      0      4
+   EOL                  0    189      0     33      0     10      0      1      0      1      0
+   Metal Spacing        4     53      0    317      0     42      0      8      0      3      0
+   Recheck              3    234      0    192      0     23      0      0      0      0      0
+   Short                0    121      8     74      0     23      0      0      0      0      0
+   eolKeepOut           0    834      0    119      0     44      0      3      0      3      0
 
 The first two iterations leave about as many markers as run 09's (25,622 and 4,148), but each took about twice as long, with about twice the CPU time (8:40 and 13:10 hours against 4:48 and 6:44). Synthesis to placement took 18 minutes here and about 20 in run 09, on 4 threads, so the stages before the route are not slower. The cause of the slower route was not found. Memory peaked at 39.2 GB of the 47 GB, in the second iteration as in run 09.
 

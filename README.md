@@ -79,9 +79,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Detailed routing has not yet run to its end. Run 08 stopped after the first iteration, which left about 26,000 markers, most of them end-of-line keep-out, shorts and spacing on M2 and M3 in the dense standard-cell areas (front end and mid channel), and a second iteration ran at a third of the first one's pace and was stopped. The machine has no swap, and the router's memory (32 to 36 GB) grows with the area routed. The route now runs up to 64 iterations. On the frozen outline (run 09) the first iteration took 25 minutes and left 25,622 markers, the second took 35 minutes and left 4,148, and the third had 3,024 at its half-way point when it was stopped, with a peak of 38.6 GB on 12 threads. A full route is therefore expected to converge, but none has yet run to its end. Routing, DRC and LVS fail on run 08's layout (figures in signoff/pending).
-- A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Repairs that need new or moved cells (skew, macro clock leads) wait for a route that converges.
-- Core-domain skew is the open item of the clock tree. Run 08's tree read 109.0 ps at SS on the routed SPEF (84.3 ps at FF) against 80 ps, and its placement estimate on the frozen outline reads 74.1 ps, so routing adds about 35 ps. Run 10 tried five changes to the branch balance from one placed database (runs/10-closure.rst, section Clock tree). Moving late branches to earlier tree nets loaded those nets and widened the skew to 113.7 to 143.3 ps, and `-balance_levels` changed nothing. The kept tree gives the flops on upper tree nets a buffer of their own (121.0 and 101.5 ps of clock-pin slew at SS before) and lowers the macro lead to 20 ps, for 73.8 ps at SS and 61.4 ps at FF as placement estimates. A balance that moves the late tail (`beat_count`, the line-buffer fill branches, the store-buffer byte gates) without loading the nets above it is not yet written.
+- Detailed routing has not yet run to its end. ROUTE_OPEN
+- A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Removing the wires of the nets at the failing pins as well, and routing again, has not been tried. Repairs that need new or moved cells (hold buffers, clock buffers, the macro clock leads) wait for that.
+- Core-domain skew is the open item of the clock tree. Run 08's tree read 109.0 ps at SS on the routed SPEF (84.3 ps at FF) against 80 ps, and its placement estimate on the frozen outline reads 74.1 ps, so routing adds about 35 ps. Run 10 tried nine changes to the branch balance and the tree builder's settings from one placed database (runs/10-closure.rst, section Clock tree). Moving late branches to earlier tree nets loaded those nets and widened the skew to 113.7 to 143.3 ps, `-balance_levels` and a tree without BUFx4 changed next to nothing, a smaller cluster diameter widened it, and delaying the early ungated leaves left the spread of about 55 ps within each kind of branch as it was. The kept tree gives the flops on upper tree nets a buffer of their own (121.0 and 101.5 ps of clock-pin slew at SS before) and lowers the macro lead to 20 ps, for 73.8 ps at SS and 61.4 ps at FF as placement estimates. A tree that meets the limit after routing needs that spread narrowed, which none of these changes did.
 - One clock pin (`u_line_buffers.beat_data[248]`) slewed at 61.4 ps at TT against 60 ps in run 08, driven by a BUFx12f with 11 sinks. The flow reads only SS and FF, and the tree stage now buffers every flop whose clock pin slews over 80 ps at SS. Whether that keeps every pin under 60 ps at TT is known only from sign-off's clocks check, which has not run on the frozen outline.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared. Their generators (`make handoff`) have run only on a small hand-made layout and their bad inputs. The first trial of the activity generator on the RTL's virus run (23,832 ns, 21,451 cycles) read 0.045 toggles per flop per cycle on clk, so the virus workload is mild on flops. Sign-off's power now covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`), where it covered the whole run with its reset, warm-up and drain before.
