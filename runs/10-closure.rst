@@ -131,7 +131,7 @@ The route runs on 12 threads with the iteration limit of 64, and nothing else of
      - 7:13:18
      - 34.1 GB (39.2 GB peak so far)
 
-After the third iteration the markers are still on M2 and M3 in the main:
+After the third iteration the markers are still mostly on M2 and M3:
 
 ::
 
