@@ -8,14 +8,7 @@ set step_times {}
 
 # signals on M2 to M7, the clock from M4
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# The detailed router's markers sit mostly on M2 and M3 in the dense cell
-# areas, while the global route left M6 and M7 at 13% and 8%. Keeping more of
-# M2 and M3 spare moved 23% and 13% of their demand upward in a trial, for
-# 1.6% more wire and no overflow.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.25
 
 # the last line of the router's congestion table holds the total overflow
 proc total_overflow {text} {

@@ -174,4 +174,4 @@ Run 09's markers after the second iteration lay mostly on M2 (1,512 end-of-line 
 
 The trial moves 23% of the M2 demand and 13% of the M3 demand to the upper layers for 1.6% more wire and 5.8 ps of setup. Whether it shortens the detailed route can only be judged on a route, which did not run.
 
-The trial setting is taken into flow/grt.tcl for the next route, on this evidence at global route. Run 10's route continues with the setting it started with.
+The trial setting is not taken into flow/grt.tcl yet. Run 10's route converges with the setting it started with (see Detailed route), and its global-route database stays valid for the stages after it only while flow/grt.tcl is unchanged. The setting is the first change to try when the route time has to come down.
