@@ -129,9 +129,39 @@ The route runs on 12 threads with the iteration limit of 64, and nothing else of
      - 2,430
      - 41:47
      - 7:13:18
-     - 34.1 GB (39.2 GB peak so far)
+     - 39.2 GB (peak of the route)
+   * - 3
+     - 64
+     - 21:35
+     - 3:39:30
+     -
+   * - 4
+     - 13
+     - 6:06
+     - 0:18:40
+     -
+   * - 5
+     - 2
+     - 1:30
+     - 0:01:47
+     -
+   * - 6
+     - 2
+     - 1:20
+     - 0:01:30
+     -
+   * - 7
+     - 0
+     - 7:07
+     - 1:14:12
+     -
+   * - all
+     - 0
+     - 3:14:47
+     - 34:19:02
+     - 39.2 GB
 
-After the third iteration the markers are still mostly on M2 and M3:
+The route ended after its eighth iteration with no marker (``Number of violations = 0``, ``Complete detail routing``), 897,645 um of wire and 751,898 vias. The last two markers, a short on M2 and a spacing on M3, stood through iterations 5 and 6 and went in iteration 7. After the third iteration the markers were still mostly on M2 and M3:
 
 ::
 
