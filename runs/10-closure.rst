@@ -205,3 +205,42 @@ Run 09's markers after the second iteration lay mostly on M2 (1,512 end-of-line 
 The trial moves 23% of the M2 demand and 13% of the M3 demand to the upper layers for 1.6% more wire and 5.8 ps of setup. Whether it shortens the detailed route can only be judged on a route, which did not run.
 
 The trial setting is not taken into flow/grt.tcl yet. Run 10's route converges with the setting it started with (see Detailed route), and its global-route database stays valid for the stages after it only while flow/grt.tcl is unchanged. The setting is the first change to try when the route time has to come down.
+
+Timing after the route and the ECO stage
+----------------------------------------
+
+The flow's extraction after the route (the kit's rules, one set for every corner) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after global route (estimate)
+     - after detailed route
+     - after the ECO stage
+   * - setup at SS
+     - +11.5 ps
+     - -7.9 ps (TNS -10.7 ps)
+     - +6.8 ps
+   * - hold at SS
+     - +10.0 ps
+     - -13.6 ps
+     - -4.7 ps
+   * - hold at FF
+     - +10.0 ps
+     - -3.6 ps
+     - -0.9 ps
+   * - slew and capacitance misses
+     - 0
+     - 0
+     - 0
+
+The ECO stage swapped 19 cells (16 to SLVT for setup, 3 buffers to RVT for hold) and took 3 minutes. Two hold misses remain, and a threshold swap cannot mend either:
+
+::
+
+   SS  -4.718  scan_in[11] -> u_store_buffer.entry_data[1191]$_DFF_P_/SI
+   FF  -0.915  u_l2_link.fb_line[31]$_DFF_P_ -> u_tag1.u_macro
+   FF  -0.545  u_l2_link.fb_line[20]$_DFF_P_ -> u_tag1.u_macro
+
+The first is the scan input's port path to the head of its chain, a flop behind a store-buffer byte gate clocked at 428.7 ps against a port budget anchored to the mean register arrival. Sign-off times scan_in in shift mode, and in functional mode with the load-store budget, so its figure may differ from the flow's, in which ``scan_en`` is left free. The second is the tag macro ``u_tag1``, which the kept tree clocks 13.7 ps after its drivers (the hookup found no tree net of the wanted arrival within 100 um), so the macro's 50 ps hold falls on the data path. Both need a hold buffer, an ECO with a new cell and an incremental route, which the ECO stage does not yet do.
