@@ -6,7 +6,7 @@ Run 10 builds the frozen RTL (commit fc45869) from an empty build/ on the 287.4 
 Clock tree
 ----------
 
-Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing adds about 35 ps to what the tree stage sees. Ten trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with ``scripts/clock_sinks.tcl``, which lists every clock pin with its arrival, slew and branch.
+Run 08's routed skew was 109.0 ps at SS against 80. The placement estimate of the same tree method on this outline reads 74.1 ps, so routing seemed to add about 35 ps to what the tree stage sees (on run 10's routed layout it did not, see Skew on the routed layout). Ten trees were built from the same placed database, each read with ``scripts/check_skew.tcl`` (placement estimate, clock wires as M5) and with ``scripts/clock_sinks.tcl``, which lists every clock pin with its arrival, slew and branch.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,19 @@ The ECO stage swapped 19 cells (16 to SLVT for setup, 3 buffers to RVT for hold)
    FF  -0.545  u_l2_link.fb_line[20]$_DFF_P_ -> u_tag1.u_macro
 
 The first is the scan input's port path to the head of its chain, a flop behind a store-buffer byte gate clocked at 428.7 ps against a port budget anchored to the mean register arrival. Sign-off times scan_in in shift mode, and in functional mode with the load-store budget, so its figure may differ from the flow's, in which ``scan_en`` is left free. The second is the tag macro ``u_tag1``, which the kept tree clocks 13.7 ps after its drivers (the hookup found no tree net of the wanted arrival within 100 um), so the macro's 50 ps hold falls on the data path. Both need a hold buffer, an ECO with a new cell and an incremental route, which the ECO stage does not yet do.
+
+Skew on the routed layout
+-------------------------
+
+``scripts/check_skew.tcl`` on the final database with the SPEF of the ECO stage's extraction:
+
+::
+
+   corner clock sinks           count      min     mean      max     skew
+   SS     clk   flops           11359    397.9    429.3    471.0     73.1
+   SS     clk   flops, macros   11371    397.9    429.4    471.0     73.1
+   FF     clk   flops           11359    244.3    263.5    310.6     66.3
+   FF     clk   flops, macros   11371    244.3    263.5    310.6     66.3
+   PASS skew clk flops and macros SS 73.1 ps, FF 66.3 ps (limit 80 ps), late arrivals, from build/l1d/6_2_eco_extracted.spef
+
+The routed skew equals the tree stage's estimate (73.8 ps at SS), where run 08's routed tree read 35 ps more than its estimate. The routed insertion is about 20 ps shorter than estimated (mean 429.3 ps against 448.9), and the late tail that run 08 showed on the ``g_fill[1]`` branch did not appear. The earliest flop is ``u_pipe.g_window[1].offset[8]`` and the latest ``u_line_buffers.fill_half[849]`` at SS and ``beat_count[0]`` at FF. The macros sit from 26.4 ps ahead of their drivers (``u_data_w0_h0``) to 25.5 ps after them (``u_tag3``), where 20 ps ahead was planned, and the tag macros that sit after their drivers carry the hold misses at FF above.
