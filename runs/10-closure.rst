@@ -260,3 +260,5 @@ Skew on the routed layout
    PASS skew clk flops and macros SS 73.1 ps, FF 66.3 ps (limit 80 ps), late arrivals, from build/l1d/6_2_eco_extracted.spef
 
 The routed skew equals the tree stage's estimate (73.8 ps at SS), where run 08's routed tree read 35 ps more than its estimate. The routed insertion is about 20 ps shorter than estimated (mean 429.3 ps against 448.9), and the late tail that run 08 showed on the ``g_fill[1]`` branch did not appear. The earliest flop is ``u_pipe.g_window[1].offset[8]`` and the latest ``u_line_buffers.fill_half[849]`` at SS and ``beat_count[0]`` at FF. The macros sit from 26.4 ps ahead of their drivers (``u_data_w0_h0``) to 25.5 ps after them (``u_tag3``), where 20 ps ahead was planned, and the tag macros that sit after their drivers carry the hold misses at FF above.
+
+.. image:: 10-closure/layout-routed.png
