@@ -262,3 +262,22 @@ Skew on the routed layout
 The routed skew equals the tree stage's estimate (73.8 ps at SS), where run 08's routed tree read 35 ps more than its estimate. The routed insertion is about 20 ps shorter than estimated (mean 429.3 ps against 448.9), and the late tail that run 08 showed on the ``g_fill[1]`` branch did not appear. The earliest flop is ``u_pipe.g_window[1].offset[8]`` and the latest ``u_line_buffers.fill_half[849]`` at SS and ``beat_count[0]`` at FF. The macros sit from 26.4 ps ahead of their drivers (``u_data_w0_h0``) to 25.5 ps after them (``u_tag3``), where 20 ps ahead was planned, and the tag macros that sit after their drivers carry the hold misses at FF above.
 
 .. image:: 10-closure/layout-routed.png
+
+Sign-off checks on the layout
+-----------------------------
+
+The full sign-off run did not fit in the time left after the route. Sign-off's layout and timing groups were run on the final database and GDS, each with an output folder of its own (``signoff run signoff/l1d.toml --only routing,drc,lvs -j 3`` and ``--only slack,clocks,electrical -j 3``):
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 399 s
+           fail pending/*: nothing fails under the pending row l1d:lvs: remove the row
+   FAIL  routing      5 of 6 items passed, 1422 s
+           fail pending/*: nothing fails under the pending row l1d:routing: remove the row
+   PASS  electrical   13 of 13 items passed, 548 s
+   FAIL  slack        39 of 42 items passed, 549 s
+           fail setup/func/SS: -0.005845 ns (at least 0), ls_req_pc[3] to u_pipe.g_window[1].color[1]$_DFF_P_/D; 4 of 25753 endpoints miss, by 0.01439 ns in all
+           fail hold/func/FF: -0.000915 ns (at least 0), u_l2_link.fb_line[31]$_DFF_P_/QN to u_tag1.u_macro/wd_in[23]; 2 of 25750 endpoints miss, by 0.00146 ns in all
+           fail hold/shift/FF: -0.000915 ns (at least 0), u_l2_link.fb_line[31]$_DFF_P_/QN to u_tag1.u_macro/wd_in[23]; 2 of 25750 endpoints miss, by 0.00146 ns in all
+
+Routing and LVS pass on run 10's layout, and failed only on the rows that run 08 had left in signoff/pending, which are now removed. The flow's hold miss on ``scan_in[11]`` at SS does not appear in sign-off, which holds ``scan_en`` in each mode. Sign-off's setup miss lies on the port ``ls_req_pc``, which feeds the color predictor directly, 12.6 ps below the flow's figure for the same layout, and its hold miss is the flow's path into ``u_tag1``. The DRC and clocks checks had not ended when this record was written, and the full sign-off run, power and IR have not been run on this layout.

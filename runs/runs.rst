@@ -108,11 +108,11 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 09-outline.rst
    * - 10
      - as run 09, flops on the trunk buffered, macro lead 20 ps, from an empty build/
-     - ROUTE_STAGE
-     - +11.5 (global route)
+     - detailed route (converged), ECO stage, fill, GDS and views; sign-off's routing, LVS, slack and electrical checks alone
+     - -5.8 (sign-off, after the ECO stage); +6.8 in the flow's extraction
+     - -14.4
+     - -0.9 at FF (sign-off); -4.7 at SS in the flow's extraction
      - 0
-     - +10.0 at SS and FF (global route)
-     - 0
-     - ROUTE_MARKERS
+     - 0 router markers after 8 iterations; sign-off's routing and LVS pass, DRC not read
      - 9,696
      - 10-closure.rst

@@ -2,9 +2,9 @@
 
 Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache of one application core, hardened flat in ASAP7 as the block `l1d` at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It takes one load or store per cycle from the load-store unit, predicts the two page-color bits of the set index from the PC so that its 12 SRAM macros are read while the TLB translates, and replays an access once when the prediction was wrong. Misses, writebacks and invalidates go to the L2 over credit-based links, and an APB port starts the March C- BIST of all 12 macros.
 
-![l1d after global route on the frozen outline of 287.4 x 229.92 um, run 10](runs/10-closure/layout-grt-small.png)
+![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 10](runs/10-closure/layout-routed-small.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). The last layout that reached sign-off is run 08, on the trial die of 280 x 224 um, after one detailed-route pass: timing, slew, IR, structure and crossings passed there, and routing, DRC, LVS, one clock pin's slew and the own skew check failed. On the frozen outline, run 10 (runs/10-closure.rst) reached global route with no overflow and +11.5 ps of setup at SS (an estimate), and its detailed route ROUTE_STATUS. Core-domain skew is over its 80 ps limit in every tree built so far, and no sign-off run has yet read a layout of the frozen outline.
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route, the ECO stage, fill and GDS. Its detailed route converged to no marker in eight iterations (3:15 hours on 12 threads), and its core-domain skew is 73.1 ps at SS on the extracted layout against 80 ps. Sign-off's routing, LVS and electrical checks pass on it. Sign-off's slack check misses by 5.8 ps of setup at SS on four endpoints from `ls_req_pc` into the predictor's color registers, and by 0.9 ps of hold at FF on two endpoints into the tag macro `u_tag1`, which needs a hold buffer that the ECO stage cannot yet add. These checks were run one group at a time with their own output folders (runs/10-closure.rst). The full sign-off run, DRC and the clocks check have not been read on run 10's layout. The last full sign-off run is run 08's, on the trial die of 280 x 224 um (see Sign-off run below).
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ The block is **not signed off**, and release 1.0 is not declared. The RTL is fro
 |---|---|---|---|
 | setup at SS, 1.111 ns | no negative slack | +4.6 ps after the tree, +11.5 ps after global route (estimates) | run 10, scripts of commit 9203053 |
 | hold at SS and FF | no negative slack | +10.0 and +10.0 ps after global route (estimates) | run 10, scripts of commit 9203053 |
-| setup and hold, routed and extracted, both modes | no negative slack | setup +5.4 ps at SS (+164.3 at TT, +224.8 at FF); hold +7.0, +14.3 and +5.2 ps at SS, TT and FF, in func and shift | run 08, signoff `slack` |
+| setup and hold, routed and extracted, both modes | no negative slack | run 10 in the flow's extraction after the ECO stage: setup +6.8 ps at SS, hold -4.7 ps at SS (scan_in[11] to its chain's head) and -0.9 ps at FF (into `u_tag1`); run 08 in sign-off: setup +5.4 ps at SS, hold +5.2 ps at FF | run 10 (commit 9203053), run 08 signoff `slack` |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass: no pin over its slew or capacitance limit at SS, TT or FF, and every port has a buffer | run 08, signoff `electrical` |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
@@ -21,8 +21,8 @@ The block is **not signed off**, and release 1.0 is not declared. The RTL is fro
 | utilization of the 5:4 outline | 53% | 53% after global route on 287.4 x 229.92 um (9,695.7 um2 of standard cells without taps) | run 10, the flow's area report |
 | local density at placement | at most 60% | 43.7% | run 07 placement, kept in run 08 |
 | SLVT share | at most 32% of cells | 0.82% of 57,623 cells after global route (0.78% after run 08's ECO stage) | run 10, the flow's area report |
-| core-domain skew | at most 80 ps | 109.0 ps at SS over flops and macros (104.4 ps over flops alone) and 84.3 ps at FF, on the routed SPEF of run 08; 73.8 ps at SS and 61.4 ps at FF after run 10's tree, as placement estimates | runs 08 and 10, `scripts/check_skew.tcl` |
-| macro clock lead | 20 ps planned since run 10 (30 to 40 before), within the skew limit | 30.0 to 41.9 ps for the tag macros, 3.5 to 25.9 ps for the data macros, at SS on the routed SPEF of run 08; -19.3 to +21.1 ps after run 10's tree (placement estimate) | runs 08 and 10, `scripts/check_skew.tcl`, the tree stage's macro report |
+| core-domain skew | at most 80 ps | 73.1 ps at SS and 66.3 ps at FF over flops and macros, on the extracted routed layout (109.0 and 84.3 ps in run 08) | run 10, `scripts/check_skew.tcl` |
+| macro clock lead | 20 ps planned since run 10 (30 to 40 before), within the skew limit | from 26.4 ps ahead (`u_data_w0_h0`) to 25.5 ps after the driving flops (`u_tag3`), at SS on the extracted routed layout | run 10, `scripts/check_skew.tcl` |
 | scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 08, `scripts/check_scan.tcl`, `make scan-shift` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
@@ -79,9 +79,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Detailed routing has not yet run to its end. ROUTE_OPEN
+- Detailed routing converges on the frozen outline: run 10's route left 26,109, 3,941, 2,430, 64, 13, 2, 2 and 0 markers in its eight iterations, in 3:15 hours on 12 threads with a peak of 39.2 GB. Each iteration took about twice run 09's time and CPU time, and the cause was not found. A global-route trial that keeps more of M2 and M3 spare (runs/10-closure.rst) is the first change to try for route time, and is not yet in the flow.
 - A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Removing the wires of the nets at the failing pins as well, and routing again, has not been tried. Repairs that need new or moved cells (hold buffers, clock buffers, the macro clock leads) wait for that.
-- Core-domain skew is the open item of the clock tree. Run 08's tree read 109.0 ps at SS on the routed SPEF (84.3 ps at FF) against 80 ps, and its placement estimate on the frozen outline reads 74.1 ps, so routing adds about 35 ps. Run 10 tried nine changes to the branch balance and the tree builder's settings from one placed database (runs/10-closure.rst, section Clock tree). Moving late branches to earlier tree nets loaded those nets and widened the skew to 113.7 to 143.3 ps, `-balance_levels` and a tree without BUFx4 changed next to nothing, a smaller cluster diameter widened it, and delaying the early ungated leaves left the spread of about 55 ps within each kind of branch as it was. The kept tree gives the flops on upper tree nets a buffer of their own (121.0 and 101.5 ps of clock-pin slew at SS before) and lowers the macro lead to 20 ps, for 73.8 ps at SS and 61.4 ps at FF as placement estimates. A tree that meets the limit after routing needs that spread narrowed, which none of these changes did.
+- Core-domain skew meets its limit on run 10's routed layout (73.1 ps at SS). Nine changes to the branch balance and the tree builder's settings were tried before that from one placed database (runs/10-closure.rst, section Clock tree), and none narrowed the spread of about 55 ps that the builder leaves within gated and within ungated branches, so the margin is 7 ps. The macro hookup misses its 20 ps lead by up to 45 ps, because no tree net of the wanted arrival lies within 100 um of some macros, and the tag macros clocked after their drivers carry the hold misses at FF.
 - One clock pin (`u_line_buffers.beat_data[248]`) slewed at 61.4 ps at TT against 60 ps in run 08, driven by a BUFx12f with 11 sinks. The flow reads only SS and FF, and the tree stage now buffers every flop whose clock pin slews over 80 ps at SS. Whether that keeps every pin under 60 ps at TT is known only from sign-off's clocks check, which has not run on the frozen outline.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared. Their generators (`make handoff`) have run only on a small hand-made layout and their bad inputs. The first trial of the activity generator on the RTL's virus run (23,832 ns, 21,451 cycles) read 0.045 toggles per flop per cycle on clk, so the virus workload is mild on flops. Sign-off's power now covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`), where it covered the whole run with its reset, warm-up and drain before.
