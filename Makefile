@@ -6,7 +6,7 @@ SETTINGS := flow/settings.mk flow/settings.tcl
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-.PHONY: all libs synth floorplan pdn gplace place cts grt route eco ci-flow check-floorplan early ci model bench clean signoff
+.PHONY: all libs synth floorplan pdn gplace place cts grt route eco patch ci-flow check-floorplan early ci model bench clean signoff
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -22,6 +22,7 @@ cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_2_eco.odb
+patch: $(BUILD)/6_3_patch.odb
 ci-flow: gplace
 
 $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
@@ -50,7 +51,8 @@ STAGE_IN_5_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
 STAGE_IN_6_1_grt := $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
 STAGE_IN_6_route := $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
 STAGE_IN_6_2_eco := $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
-STAGES := 1_synth 2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_grt 6_route 6_2_eco
+STAGE_IN_6_3_patch := $(BUILD)/6_2_eco.odb flow/patch.tcl $(LATE)
+STAGES := 1_synth 2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_grt 6_route 6_2_eco 6_3_patch
 
 .PHONY: FORCE
 FORCE:
@@ -107,6 +109,10 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.sum
 $(BUILD)/6_2_eco.odb: $(STAMPS)/6_2_eco.sum
 	IN_DB=$(BUILD)/6_route.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_2_eco.log flow/eco.tcl
+
+$(BUILD)/6_3_patch.odb: $(STAMPS)/6_3_patch.sum
+	IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_3_patch.log flow/patch.tcl
 
 check-floorplan: $(BUILD)/4_1_gplace.odb
 	IN_DB=$(BUILD)/4_1_gplace.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

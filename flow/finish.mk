@@ -1,6 +1,6 @@
 # the routed database that fill and the GDS start from; its own name, since
 # IN_DB on make's command line would reach every stage and check below
-ROUTED_DB ?= $(BUILD)/6_2_eco.odb
+ROUTED_DB ?= $(BUILD)/6_3_patch.odb
 FINAL := $(BUILD)/7_final
 VIEWS := $(BUILD)/views
 PYTHON_EXE ?= python3

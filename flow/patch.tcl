@@ -1,0 +1,363 @@
+source flow/late.tcl
+
+# Timing ECO on the routed database, with new and resized cells and an
+# incremental route of the nets that they change.
+#
+# The ECO stage before this one (eco.tcl) only swaps threshold flavours in
+# place. Run 10 showed what that leaves: sign-off read setup -5.8 ps at SS on
+# ls_req_pc paths, where the flow's own extraction read +6.8 ps, and hold
+# -0.9 ps at FF into the tag macro, which a swap cannot mend.
+#
+# The gap in setup comes from the extraction. The kit's technology LEF gives
+# no resistance to the cuts, so the flow's extraction counted every via as
+# 0 ohm. Sign-off counts the platform's via resistances (its setRC.tcl: V1 to
+# V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 and V9 6.3). This stage sets
+# the same values on the cut layers before it extracts, so that it repairs
+# against the parasitics that sign-off reads.
+#
+# Steps:
+# - extract with the via resistances, and report the slack;
+# - global_route -start_incremental, then repair_timing for setup and hold
+#   with small margins (the kit's hold buffers allowed for hold);
+# - detailed_placement with every cell that the repair left alone locked, so
+#   that only new and resized cells move;
+# - odb::dbWire_destroy on each net whose pins changed or moved,
+#   global_route -end_incremental, and detailed_route, which routes only the
+#   nets without wires. A pin that the router finds without an access point
+#   (DRT-1231) has its net's wires removed too, and the route runs again;
+# - the stage counts the nets whose wires differ from before although their
+#   pins did not change, which shows whether the router kept them;
+# - the routed database is written before the final extraction, which drops
+#   the router's patches from the loaded database.
+
+set reports_dir $reports
+set step_times {}
+set_thread_count $route_thread_count
+
+# The design is loaded as load_tree_design does, except that the constraints
+# are read after the extracted parasitics. The port budgets count from the
+# mean clock arrival at the registers (at_mean_arrival in the SDC), which the
+# SDC turns into a -reference_pin when it is read. Read before the
+# parasitics, as in the earlier stages, it took the mean from unannotated
+# clock nets: run 10's ECO stage picked u_store_buffer.entry_data[1088]/CLK
+# (415.6 ps at SS), where sign-off, with the extracted parasitics, picked
+# entry_data[1184]/CLK (429.2 ps). That 13.6 ps is the whole gap between the
+# ECO stage's +6.8 ps and sign-off's -5.8 ps of setup on ls_req_pc[3]; the
+# same path read +7.8 ps in this flow with sign-off's own SPEF.
+set ::clock_tree_built 1
+read_libraries
+read_db $::in_db
+set block [ord::get_db_block]
+
+# the platform's via resistances (ohm a cut), as sign-off's extraction uses them
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+foreach {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# margins in ps over the extraction above
+set setup_margin 10
+set hold_margin 4
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::corners {
+    lappend slacks $corner [format %.1f [corner_slack $corner max]] \
+      [format %.1f [corner_slack $corner min]]
+  }
+  return $slacks
+}
+
+# each cell's master, place and status; each net's pins with their places
+proc cell_table {} {
+  set table [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set table [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $table
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[$inst getLocation]:[$inst getOrient]:[[$inst getMaster] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc net_table {} {
+  set table [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set table [$net getName] [net_pins $net]
+  }
+  return $table
+}
+# a net's wires in short: length, number of entries, and a checksum of the
+# encoded wire (its opcodes and data)
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set count [$wire count]
+  set sum 0
+  for {set index 0} {$index < $count} {incr index} {
+    set sum [expr {($sum * 31 + [$wire getOpcode $index] * 7 + [$wire getData $index]) % 1000000007}]
+  }
+  return [list [$wire length] $count $sum]
+}
+proc wire_table {} {
+  set table [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set table [$net getName] [wire_signature $net]
+    }
+  }
+  return $table
+}
+
+set channel [open $reports_dir/6_3_patch.txt w]
+puts $channel "via resistances set on the cut layers (ohm): $cut_ohms"
+puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps"
+
+step extract_before {
+  extract_routed_parasitics
+}
+read_constraints
+source $::rc_script
+set_dont_use $::dont_use
+set_late_parasitics
+free_test_ports
+puts $channel "before: [worst_slacks] (corner, worst setup, worst hold in ps)"
+foreach corner $corners {
+  foreach {delay margin} [list max $setup_margin min $hold_margin] {
+    set paths [find_timing_paths -path_delay $delay -scenes $corner -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts $channel "before: $corner $delay endpoints under $margin ps: [llength $paths]"
+  }
+}
+flush $channel
+
+set cells_before [cell_table]
+set nets_before [net_table]
+set wires_before [wire_table]
+
+# Register clock pins on upper tree nets. The tree stage gives a flop that
+# hangs on a net above the leaves a buffer of its own when its clock-pin slew
+# at SS is over 80 ps by placement estimates. On run 10's routed layout,
+# sign-off read 80.2 ps at TT (limit 60 ps) at s3_half/CLK, on
+# clknet_5_13__leaf_clk_regs, which drives leaf buffers too. Here every
+# register clock pin on a net that also drives clock buffers, with more than
+# clock_pin_slew ps of extracted slew at SS, gets a buffer beside it.
+set clock_pin_slew 60
+set clock_pin_buffers {}
+proc drives_clock_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+step repair {
+  global_route -start_incremental
+  set index 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$slew <= $clock_pin_slew || $iterm eq "NULL" || ![string match *dbITerm $iterm]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![drives_clock_buffer $net]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set x [expr {[ord::dbu_to_microns [$box xMin]]}]
+    set y [expr {[ord::dbu_to_microns [$box yMin]]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+      -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name clkbuf_pin_$index -net_name clknet_pin_$index
+    # insert_buffer appends a number to both names
+    set new_net [$iterm getNet]
+    if {$new_net eq "NULL" || $new_net eq $net} {
+      error "insert_buffer left [get_full_name $pin] on [$net getName]"
+    }
+    $new_net setSigType CLOCK
+    lappend clock_pin_buffers [list [get_full_name $pin] [format %.1f $slew] [$net getName]]
+    incr index
+  }
+  puts "clock pins given a buffer: $clock_pin_buffers"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 1
+  foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells $cell]
+  }
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 1
+  foreach cell $hold_cells {
+    set_dont_use [get_lib_cells $cell]
+  }
+}
+puts $channel "register clock pins on upper tree nets over $clock_pin_slew ps at SS, each given a buffer: [llength $clock_pin_buffers]"
+foreach entry $clock_pin_buffers {
+  puts $channel "  $entry"
+}
+puts $channel "after repair, before routing (parasitics of changed nets estimated): [worst_slacks]"
+
+# only new and resized cells move in legalisation
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+set removed [llength [lmap name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} { set name } else { continue }
+}]]
+puts $channel "cells added [llength $added], resized [llength $resized], removed $removed"
+
+step legalise {
+  set movable [dict create]
+  foreach name [concat $added $resized] {
+    dict set movable $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $cells_before $name] 3]
+    }
+  }
+  check_placement -verbose
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+puts $channel "cells that the legaliser moved among those not changed: $moved"
+
+# the wires of every net whose pins changed, moved or are new
+set destroyed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend destroyed $name
+  }
+}
+puts $channel "nets whose wires were removed for rerouting: [llength $destroyed]"
+flush $channel
+
+step global_route {
+  global_route -end_incremental -verbose
+}
+global_connect
+check_supply_pins
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set no_access {}
+step detailed_route {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports_dir/6_3_patch_drc.rpt \
+                   -droute_end_iter 64 -save_guide_updates -verbose 1} message]} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {$pins eq "" || $attempt == 4} {
+      error "detailed route of the ECO failed: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        error "detailed route: no net for the pin $pin without access point"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend no_access $pin
+      lappend destroyed [$net getName]
+    }
+    puts "detailed route: pins without access point, their nets' wires removed: $pins"
+  }
+}
+set violations [detailed_route_num_drvs]
+puts $channel "pins without access point whose nets were rerouted as well: [llength $no_access] $no_access"
+puts $channel "violations after detailed route: $violations"
+
+# did the router keep the wires of the nets that were not rerouted?
+set rerouted [dict create]
+foreach name $destroyed {
+  dict set rerouted $name 1
+}
+set kept 0
+set changed {}
+foreach {name signature} $wires_before {
+  if {[dict exists $rerouted $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[wire_signature $net] eq $signature} {
+    incr kept
+  } else {
+    lappend changed $name
+  }
+}
+puts $channel "nets not rerouted: wires kept $kept, wires changed [llength $changed] [lrange $changed 0 19]"
+flush $channel
+
+write_db $out_db
+
+report_stage 6_3_patch -extracted
+puts $channel "after: [worst_slacks]"
+puts $channel "after: slew misses [sta::max_slew_violation_count],\
+  capacitance misses [sta::max_capacitance_violation_count]"
+puts $channel "cells added:"
+foreach name $added {
+  puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
+}
+puts $channel "cells resized:"
+foreach name $resized {
+  puts $channel "  $name [lindex [dict get $cells_before $name] 0] -> [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+write_report $reports_dir/6_3_patch_clock.txt {
+  report_clock_skew -digits 1
+}
+save_layout_image $reports_dir/6_3_patch.png 0
+write_step_times $reports_dir/6_3_patch_times.txt
+
+if {$violations > 0} {
+  puts "WARNING: detailed route of the ECO leaves $violations violations"
+}
