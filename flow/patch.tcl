@@ -280,6 +280,9 @@ step global_route {
 global_connect
 check_supply_pins
 
+# read_libraries sets the flow's thread count of 4 again, so the router's
+# pinned count is set here (run 11's first try routed on 4 threads)
+set_thread_count $route_thread_count
 set_routing_layers -signal M2-M7 -clock M4-M7
 set no_access {}
 step detailed_route {
