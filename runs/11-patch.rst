@@ -53,3 +53,56 @@ What this leaves
 - The stage is in the flow (``make patch``), but fill and GDS start from the threshold-swap stage until it finishes a route (flow/finish.mk, ``ROUTED_DB``).
 - Its next try routes on 12 threads. Once it ends, its report gives the nets whose wires changed although their pins did not, and ``make signoff ROUTED_DB=build/l1d/6_3_patch.odb`` signs off the patched layout.
 - A route of hours for 57 nets would make each ECO round cost as much as a full route. If the next try shows that, the choice is between repairing at global route with the margin that the corrected reference shows, and an ECO that routes the changed nets in a separate session and splices them into the database (the second is described for the sky130 kit in signoff's notes on closing).
+
+Full sign-off of run 10's layout
+--------------------------------
+
+With fill and GDS back on the threshold-swap stage, ``make signoff SIGNOFF_ARGS=--record`` at commit a8a1bc7 found every stage and view of run 10 up to date by its stamps, and ran the own checks and ``signoff run`` with six jobs (about 56 minutes), then ``make handoff``. It ended with **SIGNOFF OPEN**: 26 checks pass, slack and clocks stay open under their rows in signoff/pending, and every own check passes. It renewed runs/signoff.csv. From build/signoff/l1d.log::
+
+    OPEN  slack        39 of 42 items passed, 1157 s
+            fail setup/func/SS: -0.005845 ns (at least 0), ls_req_pc[3] to u_pipe.g_window[1].color[1]$_DFF_P_/D; 4 of 25753 endpoints miss, by 0.01439 ns in all
+            fail hold/func/FF: -0.000915 ns (at least 0), u_l2_link.fb_line[31]$_DFF_P_/QN to u_tag1.u_macro/wd_in[23]; 2 of 25750 endpoints miss, by 0.00146 ns in all
+            fail hold/shift/FF: -0.000915 ns (at least 0), ...
+    OPEN  clocks       14 of 16 items passed, 2134 s
+            fail slew/func/TT: 80.162 ps (at most 60), s3_half$_DFF_P_/CLK; 1 of 11448 pins over
+    PASS  ir           2 of 2 items passed, 2299 s
+    PASS  routing      5 of 5 items passed, 3133 s
+    PASS  drc          3 of 3 items passed, 3329 s
+            note: the deck ran on 134 of the die's 667 windows; --seed draws others
+    SIGNOFF OPEN l1d (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, structure, design, bench, coverage, crossings, equiv, lvs, placement, electrical, parasitics, corners, grid, gatesim, power, rtl, macros, exceptions, constrained, sdc, ir, routing, drc, mutants, goals
+   * - open
+     - slack (setup -5.8 ps at SS on 4 endpoints, hold -0.9 ps at FF on 2), clocks (80.2 ps at TT at ``s3_half/CLK``)
+   * - not applicable
+     - frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults, record (wrote runs/signoff.csv)
+   * - own checks, all pass
+     - scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share, skew (on the SS view's SPEF), floorplan, Liberty strip
+
+DRC passes on the converged route: the deck ran on 134 of the 667 windows of 10 um, and the markers that it found lie in rules that stock blocks also break (drc_stock_markers). Run 08's 18 failing rule items came from its unfinished route. gatesim passes its 24 items, sign-off's 12 bench runs on the synthesis netlist and on the final netlist (7_final.v), each from three random starts and from all ones; the item final/test=bist is the March C- BIST of all 12 macros on the final netlist.
+
+Power and IR, estimates that rest on the stated macro power and the typical-only macro model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power over the virus run's measured phase (sign-off's power check, TT)
+     - 98.1 mW
+   * - the same, by group (activity view)
+     - clock tree 7.6 mW, flops 6.1 mW, other logic 9.8 mW, macros at their stated power 70.0 mW, total 93.5 mW; sign-off's table gives the 12 macro instances another 4.58 mW of switching power on their pins, which the view leaves out, so the two totals differ by that much
+   * - static drop, VDD
+     - 9.75 mV, 1.39% of 0.7 V, against 2.4% (16.8 mV)
+   * - static drop, VSS
+     - 9.91 mV, 1.42%
+   * - hot spots
+     - both rails peak over the eastern data macros ``u_data_w3_h1`` and ``u_data_w1_h1`` at x = 268.6 um, 25 um east of the last bump column (x = 243.7 um), with no bump beyond it; the macro clock pins beside the keep-out (``u_tag2``, ``u_tag1``, 17 and 18 um from it) read 4.5 and 4.2 mV on VDD, and the worst VSS node near the keep-out is 8.26 mV at (98.2, 125.3) um by ``max_length10720``
+
+The IR maps (ir-vdd.png, ir-vss.png), their hot-spot lists and the activity view are in runs/11-patch/, copied from build/l1d/views/, where ``make handoff`` (scripts/ir_map.py, scripts/activity_view.py) drew them from this run's tables. The drop is under the limit with a margin of about 7 mV on each rail, so the grid was not changed.

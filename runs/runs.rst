@@ -116,3 +116,13 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 0 router markers after 8 iterations; sign-off's routing and LVS pass, DRC not read
      - 9,696
      - 10-closure.rst
+   * - 11
+     - run 10's layout; ECO stage with new cells (6 added, 12 resized) stopped in detailed route
+     - full sign-off of run 10's layout (SIGNOFF OPEN, 26 checks pass)
+     - -5.8 (sign-off); -5.9 in the patch stage's extraction with the reference pin taken after the parasitics
+     - -14.4
+     - -0.9 at FF (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass on run 10's layout
+     - 9,696
+     - 11-patch.rst

@@ -5,16 +5,16 @@ l1d,bench_hit_latency_cycles,5
 l1d,bench_replay_latency_cycles,6
 l1d,bench_virus_end_ns,34965.4
 l1d,bench_virus_start_ns,11133.3
-l1d,cell_area_um2,9699.78
-l1d,core_area_um2,60512.3
-l1d,die_area_um2,62720
+l1d,cell_area_um2,9695.73
+l1d,core_area_um2,63817.7
+l1d,die_area_um2,66079
 l1d,excepted_endpoints,128
 l1d,exceptions,18
-l1d,hold_slack_ns,0.005245
+l1d,hold_slack_ns,-0.000915
 l1d,max_delays_ns,11.111
 l1d,period_ns,1.111
-l1d,power_mw,90.5841
-l1d,setup_slack_ns,0.005419
+l1d,power_mw,98.1154
+l1d,setup_slack_ns,-0.005845
 l1d,synth_cells,48791
 l1d,timed_endpoints,52400
-l1d,wire_length_um,877427
+l1d,wire_length_um,897646

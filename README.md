@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 10](runs/10-closure/layout-routed-small.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route, the ECO stage, fill and GDS. Its detailed route converged to no marker in eight iterations (3:15 hours on 12 threads), and its core-domain skew is 73.1 ps at SS on the extracted layout against 80 ps. Sign-off's routing, LVS and electrical checks pass on it. Sign-off's slack check misses by 5.8 ps of setup at SS on four endpoints from `ls_req_pc` into the predictor's color registers, and by 0.9 ps of hold at FF on two endpoints into the tag macro `u_tag1`, which needs a hold buffer that the ECO stage cannot yet add. These checks were run one group at a time with their own output folders (runs/10-closure.rst). The full sign-off run, DRC and the clocks check have not been read on run 10's layout. The last full sign-off run is run 08's, on the trial die of 280 x 224 um (see Sign-off run below).
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route, the threshold-swap ECO stage, fill and GDS; its route converged to no marker in eight iterations (3:15 hours on 12 threads). The full sign-off of that layout (runs/11-patch.rst, `make signoff SIGNOFF_ARGS=--record` at commit a8a1bc7) ended in SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing, IR and power among them, and every own check passes, skew included (73.1 ps at SS against 80 ps). Two checks stay open. Slack misses by 5.8 ps of setup at SS on four endpoints from `ls_req_pc` into the predictor's color registers, and by 0.9 ps of hold at FF on two endpoints into the tag macro `u_tag1`. Clocks misses on one clock pin, `s3_half/CLK`, at 80.2 ps of slew at TT against 60 ps. The ECO stage with new cells that repairs all three (`make patch`, run 11) has not yet finished its detailed route.
 
 ## Targets and results
 
@@ -12,8 +12,11 @@ The block is **not signed off**, and release 1.0 is not declared. The RTL is fro
 |---|---|---|---|
 | setup at SS, 1.111 ns | no negative slack | +4.6 ps after the tree, +11.5 ps after global route (estimates) | run 10, scripts of commit 9203053 |
 | hold at SS and FF | no negative slack | +10.0 and +10.0 ps after global route (estimates) | run 10, scripts of commit 9203053 |
-| setup and hold, routed and extracted, both modes | no negative slack | run 10 in the flow's extraction after the ECO stage: setup +6.8 ps at SS, hold -4.7 ps at SS (scan_in[11] to its chain's head) and -0.9 ps at FF (into `u_tag1`); run 08 in sign-off: setup +5.4 ps at SS, hold +5.2 ps at FF | run 10 (commit 9203053), run 08 signoff `slack` |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass: no pin over its slew or capacitance limit at SS, TT or FF, and every port has a buffer | run 08, signoff `electrical` |
+| setup and hold, routed and extracted, both modes | no negative slack | setup -5.8 ps at SS on 4 endpoints (`ls_req_pc[3]` to `u_pipe.g_window[1].color[1]`), hold -0.9 ps at FF on 2 endpoints into `u_tag1`, in both modes; every other slack item passes | run 10 layout, signoff `slack` at commit a8a1bc7 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass | run 10 layout, signoff `electrical` at commit a8a1bc7 |
+| clock-pin slew at TT | at most 60 ps | 80.2 ps at `s3_half/CLK`, 1 of 11,448 pins over; the rest pass | run 10 layout, signoff `clocks` at commit a8a1bc7 |
+| DRC, LVS, routing | no marker beyond the rules that stock blocks break | all pass (DRC on 134 of 667 windows, as sign-off draws them) | run 10 layout, signoff `drc`, `lvs`, `routing` at commit a8a1bc7 |
+| power at the virus workload | (feeds the IR limit) | 98.1 mW over the measured phase (estimate, macro power as stated) | run 10 layout, signoff `power` at commit a8a1bc7 |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay` |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay` |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus` |
@@ -21,16 +24,16 @@ The block is **not signed off**, and release 1.0 is not declared. The RTL is fro
 | utilization of the 5:4 outline | 53% | 53% after global route on 287.4 x 229.92 um (9,695.7 um2 of standard cells without taps) | run 10, the flow's area report |
 | local density at placement | at most 60% | 43.7% | run 07 placement, kept in run 08 |
 | SLVT share | at most 32% of cells | 0.82% of 57,623 cells after global route (0.78% after run 08's ECO stage) | run 10, the flow's area report |
-| core-domain skew | at most 80 ps | 73.1 ps at SS and 66.3 ps at FF over flops and macros, on the extracted routed layout (109.0 and 84.3 ps in run 08) | run 10, `scripts/check_skew.tcl` |
+| core-domain skew | at most 80 ps | 73.1 ps at SS and 66.3 ps at FF over flops and macros, on the extracted routed layout (109.0 and 84.3 ps in run 08); the own check passes in the full sign-off run | run 10, `scripts/check_skew.tcl` |
 | macro clock lead | 20 ps planned since run 10 (30 to 40 before), within the skew limit | from 26.4 ps ahead (`u_data_w0_h0`) to 25.5 ps after the driving flops (`u_tag3`), at SS on the extracted routed layout | run 10, `scripts/check_skew.tcl` |
 | scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 08, `scripts/check_scan.tcl`, `make scan-shift` |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
-| static IR drop at the virus power | at most 2.4% (16.8 mV) | 1.22% (8.56 mV) on VDD and 1.03% on VSS, worst at the eastern data macros (estimate, macro power as stated) | run 08, signoff `ir` |
+| static IR drop at the virus power | at most 2.4% (16.8 mV) | 1.39% (9.75 mV) on VDD and 1.42% (9.91 mV) on VSS, worst over the eastern data macros `u_data_w3_h1` and `u_data_w1_h1` at x = 268.6 um (estimate, macro power as stated) | run 10 layout, signoff `ir` at commit a8a1bc7 |
 | coverage | 90% of lines and of branches | 99.4% and 99.0% | `signoff run --only coverage` (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
 
-The figures marked run 10 come from runs/10-closure.rst: RTL of commit fc45869, built from an empty build/ with the flow scripts of commit 9203053 up to global route. The routed and sign-off figures still come from run 08 (runs/08-eco.rst) on the trial die: RTL of commit fc45869, placement of run 07 (scripts of commit eccd502), tree and global route with the scripts of commit dd16bce, detailed route with those of commit 8e61884, the ECO stage, fill, GDS and views with those of commit 779dcfb, and the sign-off run described below with the configuration of commit 5d19662. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` with the bench of commit 4eb9c35 (27 of 30 mutants and 20 of 20 in control, as since commit 37f206b). Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
+The figures marked run 10 come from runs/10-closure.rst: RTL of commit fc45869, built from an empty build/ with the flow scripts of commit 9203053 through detailed route, the threshold-swap ECO stage, fill, GDS and views. The sign-off figures come from the full sign-off run of that layout at commit a8a1bc7 (runs/11-patch.rst), which rebuilt nothing because the stage stamps matched. The function figures come from `signoff run --only lock,design,bench,mutants,coverage` with the bench of commit 4eb9c35 (27 of 30 mutants and 20 of 20 in control, as since commit 37f206b), and the same figures again in the full sign-off run. Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
 
 ## RTL freeze
 
@@ -40,18 +43,16 @@ Detailed routing and the ECO stage add no cells, so the standard-cell area after
 
 ## Sign-off run
 
-`make signoff SIGNOFF_ARGS=--record` built run 08's ECO stage, fill, GDS and every hand-off view from the routed database. Its sign-off part was stopped and started again once signoff/pending had been brought up to date, and that second call ran the own checks and `signoff run` with six jobs in 59 minutes. It ended with SIGNOFF FAIL: 24 checks pass, routing, DRC and LVS stay open, and one new miss (clocks) was not yet on the pending list. It wrote runs/signoff.csv.
+`make signoff SIGNOFF_ARGS=--record` at commit a8a1bc7 found every stage and view of run 10 up to date by its stamps, ran the own checks and `signoff run` with six jobs in about 56 minutes, and then `make handoff`. It ended with SIGNOFF OPEN and wrote runs/signoff.csv (runs/11-patch.rst).
 
 | result | checks |
 |---|---|
-| pass | lock, design, bench, coverage, mutants, size, structure, crossings, equiv, rtl, gatesim, placement, macros, grid, parasitics, corners, slack, electrical, power, ir, sdc, constrained, exceptions, goals |
-| open | routing (37 of 40 rule items fail), drc (18 of 21), lvs (1,715 shorts) |
-| failed, now pending | clocks: one clock pin slews at 61.4 ps at TT against 60 ps |
-| not applicable | antenna (the kit has no antenna rules), levels, faults, frozen, rebuilt; record wrote runs/signoff.csv |
-| own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share, floorplan, Liberty strip |
-| own check, open | skew, 109.0 ps at SS against 80 ps on the routed SPEF |
+| pass | lock, size, structure, design, bench, coverage, crossings, equiv, lvs, placement, electrical, parasitics, corners, grid, gatesim, power, rtl, macros, exceptions, constrained, sdc, ir, routing, drc, mutants, goals |
+| open | slack (setup -5.8 ps at SS, hold -0.9 ps at FF), clocks (80.2 ps at TT at `s3_half/CLK`) |
+| not applicable | frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults, record (wrote runs/signoff.csv) |
+| own checks, pass | scan shift simulation on the final netlist, four-state simulation, scan chains, utilization, SLVT share, skew, floorplan, Liberty strip |
 
-Figures of the run: setup +5.4 ps and hold +5.2 ps worst, 52,400 timed endpoints, 90.6 mW at the virus workload (estimate, macro power as stated), 9,699.8 um2 of standard cells, 877,427 um of wire. The IR map (runs/08-eco/ir-vdd.png, drawn by `scripts/ir_map.py` from sign-off's voltage table) shows where the drop lies.
+Figures of the run: 25,753 endpoints timed for setup in func at SS, 98.1 mW at the virus workload, 9,695.7 um2 of standard cells, 897,646 um of wire. gatesim's item final/test=bist runs the March C- BIST of all 12 macros on the final netlist and passes from three random starts and from all ones. The IR maps of both rails (runs/11-patch/ir-vdd.png, ir-vss.png), their hot-spot lists and the activity view (runs/11-patch/activity.md) are copies of what `make handoff` drew in build/l1d/views/ from the run's tables.
 
 ## Building and testing
 
@@ -65,6 +66,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
 | `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage (threshold swaps on the routed database, no new wires), fill and GDS |
+| `make patch` | the ECO stage with new and resized cells and an incremental route (6_3_patch.odb); not yet routed to the end, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
 | `make views` | the layout and timing views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the activity view and the IR maps and hot-spot lists per rail, from the tables of the full sign-off run (`make signoff` runs it) |
 | `make bench` | the 24 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
@@ -80,11 +82,11 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing converges on the frozen outline: run 10's route left 26,109, 3,941, 2,430, 64, 13, 2, 2 and 0 markers in its eight iterations, in 3:15 hours on 12 threads with a peak of 39.2 GB. Each iteration took about twice run 09's time and CPU time, and the cause was not found. A global-route trial that keeps more of M2 and M3 spare (runs/10-closure.rst) is the first change to try for route time, and is not yet in the flow.
-- A detailed route on a routed database routes every net again, and the incremental mode stopped on a pin that the change did not touch (DRT-1231, runs/09-outline.rst), so the ECO stage can only swap threshold flavours. Removing the wires of the nets at the failing pins as well, and routing again, has not been tried. Repairs that need new or moved cells (hold buffers, clock buffers, the macro clock leads) wait for that.
+- The ECO stage with new cells (`make patch`, flow/patch.tcl) repairs the open slack and clock items: on run 10's layout it buffered `s3_half/CLK`, added 5 repair buffers and resized 12 cells, for +10.1 ps of setup at SS and +4.2 ps of hold at FF with the changed nets estimated, and left 57 nets to reroute. Its detailed route ran on 4 threads instead of the pinned 12 (now mended) and had not ended after 97 minutes, so it was stopped (runs/11-patch.rst). Whether the installed router keeps the unchanged nets' wires is still not shown, and a route of hours for 57 nets would make each ECO round cost as much as a full route.
 - Core-domain skew meets its limit on run 10's routed layout (73.1 ps at SS). Nine changes to the branch balance and the tree builder's settings were tried before that from one placed database (runs/10-closure.rst, section Clock tree), and none narrowed the spread of about 55 ps that the builder leaves within gated and within ungated branches, so the margin is 7 ps. The macro hookup misses its 20 ps lead by up to 45 ps, because no tree net of the wanted arrival lies within 100 um of some macros, and the tag macros clocked after their drivers carry the hold misses at FF.
-- One clock pin (`u_line_buffers.beat_data[248]`) slewed at 61.4 ps at TT against 60 ps in run 08, driven by a BUFx12f with 11 sinks. The flow reads only SS and FF, and the tree stage now buffers every flop whose clock pin slews over 80 ps at SS. Whether that keeps every pin under 60 ps at TT is known only from sign-off's clocks check, which has not run on the frozen outline.
+- One clock pin, `s3_half/CLK`, slews at 80.2 ps at TT against 60 ps on run 10's layout: the flop hangs on the upper tree net `clknet_5_13__leaf_clk_regs`, and the tree stage buffers such flops only over 80 ps at SS by placement estimates. The patch stage buffers every such pin over 60 ps at SS on the extracted layout. The flow's stages before it take the port budgets' reference pin from the mean clock arrival before they read parasitics, which put it 13.6 ps early on run 10 and hid the setup miss on `ls_req_pc` (runs/11-patch.rst); changing that redoes the tree and the route, and is left for the next full rebuild.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
-- IR, power and the activity view are not yet run on the frozen outline, and release 1.0 is not declared. Their generators (`make handoff`) have run only on a small hand-made layout and their bad inputs. The first trial of the activity generator on the RTL's virus run (23,832 ns, 21,451 cycles) read 0.045 toggles per flop per cycle on clk, so the virus workload is mild on flops. Sign-off's power now covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`), where it covered the whole run with its reset, warm-up and drain before.
+- Release 1.0 is not declared, because the block is not signed off. IR, power and the activity view have run on run 10's layout (drop 1.39% on VDD and 1.42% on VSS against 2.4%, estimates). The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.5 mW) leaves out 4.58 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - Items that fail today are listed in signoff/pending with their figures.
 - Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its three terms is left out, and invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 24 runs in 36 s on a loaded machine, of which the five new runs take about 4 s.
 - The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
