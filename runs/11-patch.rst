@@ -14,7 +14,7 @@ The port budgets count from the mean clock arrival at the registers: the SDC's `
                                         1.3955   data arrival time
                                        -0.0058   slack (VIOLATED)
 
-A session of the flow's kind, on the same database with the constraints read first, read the same path with its launch at 860.6 ps and +7.8 ps of slack (``report_checks -to u_pipe.g_window[1].color[1]$_DFF_P_/D``). The patch stage reads the constraints after the extraction, and sets the platform's via resistances (its setRC.tcl: 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9) on the cut layers first, as sign-off does, since the kit's technology LEF gives the cuts none. It then read -5.9 ps of setup at SS, against sign-off's -5.8 ps, and +7.3 ps of hold at SS where the threshold-swap stage had read -4.7 ps on ``scan_in[11]`` (a miss that sign-off did not see).
+An OpenROAD run of the flow's kind, on the same database with the constraints read first, read the same path with its launch at 860.6 ps and +7.8 ps of slack (``report_checks -to u_pipe.g_window[1].color[1]$_DFF_P_/D``). The patch stage reads the constraints after the extraction, and sets the platform's via resistances (its setRC.tcl: 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9) on the cut layers first, as sign-off does, since the kit's technology LEF gives the cuts none. It then read -5.9 ps of setup at SS, against sign-off's -5.8 ps, and +7.3 ps of hold at SS where the threshold-swap stage had read -4.7 ps on ``scan_in[11]`` (a miss that sign-off did not see).
 
 The earlier stages (tree, global route, the threshold-swap ECO stage) still take the reference before their parasitics, so their port-path figures may differ from sign-off's by about this much. Changing that changes their scripts and so redoes the route; it is left for the next full rebuild.
 
@@ -52,7 +52,7 @@ What this leaves
 
 - The stage is in the flow (``make patch``), but fill and GDS start from the threshold-swap stage until it finishes a route (flow/finish.mk, ``ROUTED_DB``).
 - Its next try routes on 12 threads. Once it ends, its report gives the nets whose wires changed although their pins did not, and ``make signoff ROUTED_DB=build/l1d/6_3_patch.odb`` signs off the patched layout.
-- A route of hours for 57 nets would make each ECO round cost as much as a full route. If the next try shows that, the choice is between repairing at global route with the margin that the corrected reference shows, and an ECO that routes the changed nets in a separate session and splices them into the database (the second is described for the sky130 kit in signoff's notes on closing).
+- A route of hours for 57 nets would make each ECO round cost as much as a full route. If the next try shows that, the choice is between repairing at global route with the margin that the corrected reference shows, and an ECO that routes the changed nets in a separate OpenROAD run and splices them into the database (the second is described for the sky130 kit in signoff's notes on closing).
 
 Full sign-off of run 10's layout
 --------------------------------
