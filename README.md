@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 10](runs/10-closure/layout-routed-small.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route, the threshold-swap ECO stage, fill and GDS; its route converged to no marker in eight iterations (3:15 hours on 12 threads). The full sign-off of that layout (runs/11-patch.rst, `make signoff SIGNOFF_ARGS=--record` at commit a8a1bc7) ended in SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing, IR and power among them, and every own check passes, skew included (73.1 ps at SS against 80 ps). Two checks stay open. Slack misses by 5.8 ps of setup at SS on four endpoints from `ls_req_pc` into the predictor's color registers, and by 0.9 ps of hold at FF on two endpoints into the tag macro `u_tag1`. Clocks misses on one clock pin, `s3_half/CLK`, at 80.2 ps of slew at TT against 60 ps. The ECO stage with new cells that repairs all three (`make patch`, run 11) has not yet finished its detailed route.
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route, the threshold-swap ECO stage, fill and GDS; its route converged to no marker in eight iterations (3:15 hours on 12 threads). The full sign-off of that layout (runs/11-patch.rst, `make signoff SIGNOFF_ARGS=--record` at commit a8a1bc7) ended in SIGNOFF OPEN: 26 checks pass, DRC, LVS, routing, IR and power among them, and every own check passes, skew included (73.1 ps at SS against 80 ps). Two checks stay open. Slack misses by 5.8 ps of setup at SS on four endpoints from `ls_req_pc` into the predictor's color registers, and by 0.9 ps of hold at FF on two endpoints into the tag macro `u_tag1`. Clocks misses on one clock pin, `s3_half/CLK`, at 80.2 ps of slew at TT against 60 ps. The ECO stage with new cells meant to repair all three (`make patch`, run 11) has not yet finished its detailed route, so whether it does is not known.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ The block is **not signed off**, and release 1.0 is not declared. The RTL is fro
 | SLVT share | at most 32% of cells | 0.82% of 57,623 cells after global route (0.78% after run 08's ECO stage) | run 10, the flow's area report |
 | core-domain skew | at most 80 ps | 73.1 ps at SS and 66.3 ps at FF over flops and macros, on the extracted routed layout (109.0 and 84.3 ps in run 08); the own check passes in the full sign-off run | run 10, `scripts/check_skew.tcl` |
 | macro clock lead | 20 ps planned since run 10 (30 to 40 before), within the skew limit | from 26.4 ps ahead (`u_data_w0_h0`) to 25.5 ps after the driving flops (`u_tag3`), at SS on the extracted routed layout | run 10, `scripts/check_skew.tcl` |
-| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 08, `scripts/check_scan.tcl`, `make scan-shift` |
+| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 08, `scripts/check_scan.tcl`, `make scan-shift`; both pass again on run 10's layout in the sign-off run at commit a8a1bc7 |
 | no unknown control output after reset (four-state) | none | none in 761 cycles | `make xprop` |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan` |
 | static IR drop at the virus power | at most 2.4% (16.8 mV) | 1.39% (9.75 mV) on VDD and 1.42% (9.91 mV) on VSS, worst over the eastern data macros `u_data_w3_h1` and `u_data_w1_h1` at x = 268.6 um (estimate, macro power as stated) | run 10 layout, signoff `ir` at commit a8a1bc7 |
