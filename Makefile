@@ -110,9 +110,24 @@ $(BUILD)/6_2_eco.odb: $(STAMPS)/6_2_eco.sum
 	IN_DB=$(BUILD)/6_route.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_2_eco.log flow/eco.tcl
 
-$(BUILD)/6_3_patch.odb: $(STAMPS)/6_3_patch.sum
-	IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+# The patch stage is four OpenROAD runs (see flow/patch.tcl). Each writes
+# its own file, so that a failed report does not cost the route again.
+$(BUILD)/6_3_patch_before.spef: $(STAMPS)/6_3_patch.sum
+	PATCH_STEP=extract IN_DB=$(BUILD)/6_2_eco.odb PATCH_SPEF=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_3_patch_extract.log flow/patch.tcl
+
+$(BUILD)/6_3_patch_grt.odb: $(BUILD)/6_3_patch_before.spef
+	PATCH_STEP=repair IN_DB=$(BUILD)/6_2_eco.odb PATCH_SPEF=$< SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_3_patch.log flow/patch.tcl
+
+$(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
+	PATCH_STEP=route IN_DB=$< OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_3_patch_route.log flow/patch.tcl
+
+$(BUILD)/6_3_patch.odb: $(BUILD)/6_3_patch_routed.odb
+	PATCH_STEP=report IN_DB=$< SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_3_patch_report.log flow/patch.tcl
+	cp $< $@
 
 check-floorplan: $(BUILD)/4_1_gplace.odb
 	IN_DB=$(BUILD)/4_1_gplace.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -15,24 +15,50 @@ source flow/late.tcl
 # the same values on the cut layers before it extracts, so that it repairs
 # against the parasitics that sign-off reads.
 #
-# Steps:
+# The stage runs as four OpenROAD runs (PATCH_STEP). An extraction rewrites
+# the wires of the loaded database: on run 10's layout, 58,911 of 58,930
+# nets had fewer wire entries after extract_parasitics. A database written
+# after it is no longer the routed layout, and the detailed router found
+# 1,266,121 markers on it a third of the way through its first pass. So no
+# run that extracts writes a database, and the router runs alone, with the
+# machine's memory to itself.
+# - extract: the extraction with the via resistances, to 6_3_patch_before.spef;
+# - repair: reads that SPEF, reports the slack, repairs, legalises, removes
+#   the changed nets' wires and routes them globally; writes
+#   6_3_patch_grt.odb and the list of nets left to the detailed router with
+#   the wire checksums of all others (6_3_patch_nets.tcl);
+# - route: the detailed route on the database alone, on the pinned thread
+#   count; writes 6_3_patch_routed.odb;
+# - report: extraction, slack and reports of the routed database.
+#
+# Steps of the repair and route runs:
 # - extract with the via resistances, and report the slack;
 # - global_route -start_incremental, then repair_timing for setup and hold
 #   with small margins (the kit's hold buffers allowed for hold);
 # - detailed_placement with every cell that the repair left alone locked, so
 #   that only new and resized cells move;
 # - odb::dbWire_destroy on each net whose pins changed or moved,
-#   global_route -end_incremental, and detailed_route, which routes only the
-#   nets without wires. A pin that the router finds without an access point
-#   (DRT-1231) has its net's wires removed too, and the route runs again;
+#   global_route -end_incremental, and detailed_route. On a database with
+#   wires, the installed router runs its first three iterations in its
+#   incremental mode, which routes the nets without wires, over the whole
+#   die; later iterations work only where markers are. A pin that the router
+#   finds without an access point (DRT-1231) has its net's wires removed too,
+#   and the route runs again;
 # - the stage counts the nets whose wires differ from before although their
 #   pins did not change, which shows whether the router kept them;
-# - the routed database is written before the final extraction, which drops
-#   the router's patches from the loaded database.
+# - the report run extracts the routed database and writes no database.
 
 set reports_dir $reports
 set step_times {}
-set_thread_count $route_thread_count
+set patch_step $::env(PATCH_STEP)
+if {$patch_step ni {extract repair route report}} {
+  error "PATCH_STEP must be extract, repair, route or report, not $patch_step"
+}
+# the nets left to the detailed router, and the wire checksums of all others
+set nets_file $build_dir/6_3_patch_nets.tcl
+
+# the platform's via resistances (ohm a cut), as sign-off's extraction uses them
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # The design is loaded as load_tree_design does, except that the constraints
 # are read after the extracted parasitics. The port budgets count from the
@@ -44,18 +70,20 @@ set_thread_count $route_thread_count
 # entry_data[1184]/CLK (429.2 ps). That 13.6 ps is the whole gap between the
 # ECO stage's +6.8 ps and sign-off's -5.8 ps of setup on ls_req_pc[3]; the
 # same path read +7.8 ps in this flow with sign-off's own SPEF.
-set ::clock_tree_built 1
-read_libraries
-read_db $::in_db
-set block [ord::get_db_block]
-
-# the platform's via resistances (ohm a cut), as sign-off's extraction uses them
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-foreach {layer ohms} $cut_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+proc read_patch_constraints {} {
+  read_constraints
+  source $::rc_script
+  set_dont_use $::dont_use
+  set_late_parasitics
+  free_test_ports
+}
+proc set_cut_resistances {} {
+  foreach {layer ohms} $::cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
 }
 
-# margins in ps over the extraction above
+# margins in ps over the extracted parasitics
 set setup_margin 10
 set hold_margin 4
 
@@ -122,18 +150,29 @@ proc wire_table {} {
   return $table
 }
 
+
+if {$patch_step eq "extract"} {
+read_libraries
+read_db $in_db
+set_cut_resistances
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(PATCH_SPEF)
+}
+
+if {$patch_step eq "repair"} {
 set channel [open $reports_dir/6_3_patch.txt w]
 puts $channel "via resistances set on the cut layers (ohm): $cut_ohms"
 puts $channel "margins: setup $setup_margin ps, hold $hold_margin ps"
 
-step extract_before {
-  extract_routed_parasitics
+set ::clock_tree_built 1
+read_libraries
+read_db $in_db
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $::env(PATCH_SPEF)
 }
-read_constraints
-source $::rc_script
-set_dont_use $::dont_use
-set_late_parasitics
-free_test_ports
+read_patch_constraints
 puts $channel "before: [worst_slacks] (corner, worst setup, worst hold in ps)"
 foreach corner $corners {
   foreach {delay margin} [list max $setup_margin min $hold_margin] {
@@ -280,8 +319,43 @@ step global_route {
 global_connect
 check_supply_pins
 
-# read_libraries sets the flow's thread count of 4 again, so the router's
-# pinned count is set here (run 11's first try routed on 4 threads)
+
+write_db $out_db
+set channel_nets [open $nets_file w]
+puts $channel_nets "# written by flow/patch.tcl (repair step)"
+puts $channel_nets [list set destroyed $destroyed]
+set kept_signatures [dict create]
+set rerouted [dict create]
+foreach name $destroyed {
+  dict set rerouted $name 1
+}
+dict for {name signature} $wires_before {
+  if {![dict exists $rerouted $name]} {
+    dict set kept_signatures $name $signature
+  }
+}
+puts $channel_nets [list set wires_before $kept_signatures]
+close $channel_nets
+puts $channel "cells added:"
+foreach name $added {
+  puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
+}
+puts $channel "cells resized:"
+foreach name $resized {
+  puts $channel "  $name [lindex [dict get $cells_before $name] 0] -> [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+write_step_times $reports_dir/6_3_patch_repair_times.txt
+}
+
+if {$patch_step eq "route"} {
+read_db $in_db
+set block [ord::get_db_block]
+source $nets_file
+set channel [open $reports_dir/6_3_patch.txt a]
+# the router's result depends on its thread count, which is pinned here
+# (run 11's first try routed on 4 threads, since read_libraries sets the
+# flow's count of 4)
 set_thread_count $route_thread_count
 set_routing_layers -signal M2-M7 -clock M4-M7
 set no_access {}
@@ -341,26 +415,43 @@ puts $channel "nets not rerouted: wires kept $kept, wires changed [llength $chan
 flush $channel
 
 write_db $out_db
-
-report_stage 6_3_patch -extracted
-puts $channel "after: [worst_slacks]"
-puts $channel "after: slew misses [sta::max_slew_violation_count],\
-  capacitance misses [sta::max_capacitance_violation_count]"
-puts $channel "cells added:"
-foreach name $added {
-  puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
-}
-puts $channel "cells resized:"
-foreach name $resized {
-  puts $channel "  $name [lindex [dict get $cells_before $name] 0] -> [[[$block findInst $name] getMaster] getName]"
-}
 close $channel
+write_step_times $reports_dir/6_3_patch_route_times.txt
+if {$violations > 0} {
+  puts "WARNING: detailed route of the ECO leaves $violations violations"
+}
+}
+
+if {$patch_step eq "report"} {
+set ::clock_tree_built 1
+read_libraries
+read_db $in_db
+set_cut_resistances
+step extract_after {
+  extract_routed_parasitics
+}
+read_patch_constraints
+foreach corner $corners {
+  write_report $reports_dir/6_3_patch_timing_$corner.txt {
+    report_checks -path_delay max -group_path_count 10 -corner $corner \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 10 -corner $corner \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  }
+}
+write_report $reports_dir/6_3_patch_summary.txt {
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
 write_report $reports_dir/6_3_patch_clock.txt {
   report_clock_skew -digits 1
 }
+set channel [open $reports_dir/6_3_patch.txt a]
+puts $channel "after: [worst_slacks]"
+puts $channel "after: slew misses [sta::max_slew_violation_count],\
+  capacitance misses [sta::max_capacitance_violation_count]"
+close $channel
 save_layout_image $reports_dir/6_3_patch.png 0
-write_step_times $reports_dir/6_3_patch_times.txt
-
-if {$violations > 0} {
-  puts "WARNING: detailed route of the ECO leaves $violations violations"
+write_step_times $reports_dir/6_3_patch_report_times.txt
 }
