@@ -388,11 +388,11 @@ The registers are on ``pclk`` and are reset by ``presetn``. Every transfer takes
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``START``, write 1 to start BIST, reads 0; [27:16] ``INJECT``, one bit for each macro, makes BIST expect the inverted data so that the macro fails
+     - [0] ``START``, write 1 to start BIST, reads 0; [27:16] ``INJECT``, one bit for each macro, inverts the check of every BIST read of that macro. A working macro then fails, and so does a macro with a few faulty cells, because its good cells still read as expected. Only a macro whose every read is wrong would pass.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``BUSY``; [1] ``DONE``; [2] ``PASS``; [3] ``LOCKED``; [27:16] ``FAIL``, one bit for each macro
+     - [0] ``BUSY``; [1] ``DONE``; [2] ``PASS``; [3] ``LOCKED``; [27:16] ``FAIL``, one bit for each macro, set when any read of that macro during BIST differs from the written pattern (after ``INJECT``)
 
 Macro numbering for ``INJECT`` and ``FAIL``: 0 to 3 are the tag macros of ways 0 to 3, and 4 + 2w + h is the data macro of way w and half h.
 

@@ -17,7 +17,7 @@ Testbench
    * - ``tb/l1d_tb.sv``
      - top module ``l1d_tb``: clocks, resets, the instance ``dut``, the APB master, the per-cycle step of the models, watchdogs and the runs
    * - ``tb/l1d_ref_model.sv``
-     - package ``l1d_ref_pkg``: the reference model (L2 memory, the view of this core, accesses in flight, the predictor and the latency figures) and the error report
+     - package ``l1d_ref_pkg``: the reference model (L2 memory, the view of this core, accesses in flight, the predictor and the latency figures), the error report and the stuck cell that a run may plant in a macro model
    * - ``tb/l1d_core_model.sv``
      - package ``l1d_core_pkg``: the load-store unit and TLB model with the port checks of the west edge
    * - ``tb/l1d_l2_model.sv``
@@ -25,11 +25,11 @@ Testbench
    * - ``tb/l1d_traffic.sv``
      - package ``l1d_traffic_pkg``: random traffic and the power virus
    * - ``tb/models/``
-     - simulation models of ``fakeram7_256x256``, ``fakeram7_256x32`` and ``ICGx1_ASAP7_75t_R`` written from their pin lists, for local runs only. The macro models return scrambled data in a cycle after ``ce_in`` was low. Sign-off uses its own models.
+     - simulation models of ``fakeram7_256x256``, ``fakeram7_256x32`` and ``ICGx1_ASAP7_75t_R`` written from their pin lists, for local runs only. The macro models return scrambled data in a cycle after ``ce_in`` was low. Each finds its macro number from its instance name and can read one bit of one word as stuck at 0 or 1 when the bench asks for it. Sign-off uses its own models, which cannot take a fault.
    * - ``tb/l1d_probe.sv``
-     - module ``l1d_probe``, bound into ``l1d``: counts the situations of the directed cases P1 to P5 and the fill slot from signals of ``u_pipe``, ``u_l2_link`` and ``u_store_buffer``. Only ``tb/run.sh`` compiles it. Sign-off builds the bench from the five bench files alone, also on netlists, so none of its twelve runs reads these counts.
+     - module ``l1d_probe``, bound into ``l1d``: counts the situations of the directed cases P1 to P5, the terms of the P2 reservation and the fill slot from signals of ``u_pipe``, ``u_l2_link`` and ``u_store_buffer``. Only ``tb/run.sh`` compiles it. Sign-off builds the bench from the five bench files alone, also on netlists, so none of its twelve runs reads these counts.
    * - ``tb/run.sh``
-     - builds the bench with Verilator from ``rtl/*.sv``, ``tb/models/*.sv``, the bench files and the probe, and runs every run with its verdict and time
+     - builds the bench with Verilator from ``rtl/*.sv``, the bench files, ``tb/models/*.sv`` and the probe, in that order because the macro models import ``l1d_ref_pkg``, and runs every run with its verdict and time
 
 The models step once per rising edge of ``clk`` in a fixed order (load-store side, then L2 side), so that every run is repeatable from its seed. A run fails when no access is accepted or answered for 4,000 cycles while accesses are in flight, and when it exceeds its cycle budget.
 
@@ -176,9 +176,9 @@ R8 to R10 concern the power grid, hold repair and placement density, and are cov
 Directed cases
 --------------
 
-Ten runs drive the counterexamples of the protocol models (Protocol models, section Findings), an overlap of invalidates and a fill write that loses its slot as short sequences of their own. Each prints the number of times it reached its situation as a ``FIGURE`` and fails when that number is below the bound in the table. Results are checked against the reference model as in every other run.
+Eleven runs drive the counterexamples of the protocol models (Protocol models, section Findings), the terms of the P2 reservation, an overlap of invalidates and a fill write that loses its slot as short sequences of their own. Each prints the number of times it reached its situation as a ``FIGURE`` and fails when that number is below the bound in the table. Results are checked against the reference model as in every other run.
 
-M1 to M3, the stalls of P2 and the overlap are counted at the ports. The situations of P1, P3 to P5, the fill slot and the reservation of P2 leave no trace at the ports, so ``l1d_probe`` counts them inside the RTL, and a run fails when the probe is not bound (as in sign-off's netlist build). The probe decides no result.
+M1 to M3, the stalls of P2 and the overlap are counted at the ports. The situations of P1, P3 to P5, the fill slot and the reservation of P2 and its terms leave no trace at the ports, so ``l1d_probe`` counts them inside the RTL, and a run fails when the probe is not bound (as in sign-off's netlist build). The probe decides no result.
 
 .. list-table::
    :header-rows: 1
@@ -209,6 +209,11 @@ M1 to M3, the stalls of P2 and the overlap are counted at the ports. The situati
      - no store lost, at most nine new entries of one half accepted back to back (one entry may drain beside the other-half store). Counted: stores offered while ``ls_req_ready`` is low (17), and cycles in which the store-buffer reservation leaves no room for a further store, read by the probe (23).
      - 17 and 23
      - 6 and 12
+   * - ``+test=p2_terms``
+     - 90 rounds of 14 stores, one per cycle, to distinct resident half-lines of one half, so that none merges and none drains beside an access. In turn a third of the rounds give 0, 30 or 60% of the stores a PC trained to another color (a replay), and 0, 20 or 50% a page number 1 to 3 cycles late, so that S2 and the window hold stores while the buffer fills. Every stored half-line is loaded after each round.
+     - no store lost. Counted by the probe: cycles in which the reservation alone holds ``ls_req_ready`` low and would not without the entries in use (565), the store in S2 (296), the stores in the window (268), the assumed request (175), or with a count compared against the depth less one (511)
+     - 565, 296, 268, 175 and 511
+     - 100, 50, 50, 20 and 100
    * - ``+test=invalidate_overlap``
      - 24 pairs of invalidates of dirty, clean and read-only lines, the second sent 0 to 23 cycles after the first
      - both invalidates complete, both lines read again, final L2 image
@@ -257,7 +262,7 @@ Three plusargs break the L2 model to show that the cases fail. ``+l2_credit_befo
    * - ``l1d_tb +test=m3 +l2_fill_grant=3``
      - passes, as the message model predicts
 
-None of the L2 model's breaks reaches these cases, so each bad input is a copy of ``rtl/`` with one hand edit, kept outside the repository. Each copy was built like ``tb/run.sh`` (with unoptimized C++) and ran the seven runs p1, p3, p4, p5, fill_slot, p2 and invalidate_overlap. The hit counts are those of the unchanged RTL.
+None of the L2 model's breaks reaches these cases, so each bad input is a copy of ``rtl/`` with one hand edit, kept outside the repository. Each copy was built like ``tb/run.sh`` (with unoptimized C++) and ran the seven runs p1, p3, p4, p5, fill_slot, p2 and invalidate_overlap. The copies for ``p2_terms`` ran that run alone. The hit counts are those of the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +304,52 @@ None of the L2 model's breaks reaches these cases, so each bad input is a copy o
      - 23
      - ``l1d_pipe`` leaves one term out of the reservation count: the store in S2, the stores in the window, or the assumed request
      - passes, each of the three. The longest run of new entries stays at 8, as on the RTL.
+   * - ``p2_terms``
+     - 565
+     - ``l1d_pipe`` leaves the entries in use (``sb_used``) out of the reservation count
+     - fails: load of pa 000002af10 returns a7e1386f353ded94, expected ad27c09d5719f653
+   * - ``p2_terms``
+     - 296
+     - ``l1d_pipe`` leaves the store in S2 (``s2_store_write``) out of the count
+     - fails: load of pa 0000028580 returns b3fb46be9cd6cd82, expected 5eb48d4f2f9fd7b8
+   * - ``p2_terms``
+     - 268
+     - ``l1d_pipe`` leaves the stores in the window (``win_stores_base``), which hold the S1, held and skid accesses, out of the count
+     - fails: load of pa 000002d240 returns a56f2ec3a6ea5bb9, expected fe8b46f1686740ff
+   * - ``p2_terms``
+     - 268
+     - ``l1d_pipe`` leaves the store of window entry 0 out of the window count
+     - fails: load of pa 000002d590 returns 006dc2d202b42524, expected 357ade30b74706ff
+   * - ``p2_terms``
+     - 268
+     - the same for window entry 1
+     - fails: load of pa 000002f240 returns bb3d7ff09c4f4bae, expected fb9d10faf215295b
+   * - ``p2_terms``
+     - 268
+     - the same for window entry 2
+     - fails: load of pa 000002f6b0 returns f77d3b649e60335c, expected 199190c31fed0b91
+   * - ``p2_terms``
+     - 511
+     - ``l1d_pipe`` lets ready rise while the count equals ``STORE_BUFFER_ENTRIES``, which leaves out the request of the next cycle
+     - fails: load of pa 000002e9d8 returns 28536c9307d2422a, expected 6028eaf0c9731f69
+   * - ``p2_terms``
+     - 175
+     - ``l1d_pipe`` leaves the assumed request (``ready_q``) out of the count
+     - no store lost. The run fails only because the probe, which reads the changed count, finds 18 such cycles against its bound of 20.
+   * - ``p2_terms``
+     - 0
+     - ``l1d_pipe`` leaves the reissued store (``reissue_store_next``) out of the count
+     - passes. The run parks no store.
    * - ``invalidate_overlap``
      - 2
      - ``l1d_l2_link`` stores an invalidate that arrives in the cycle in which the one before completes as if the queue did not shift
      - fails: load of pa 0003876148 returns b7f9b57287c94e22, expected 366c68569a98f32f
 
 Each bad input fails only its own run, except the P4 copy, which stalls every run that parks a store. The p2 sequence keeps at least one entry of slack: the drain forced at 4 entries (``ENTRIES`` less 4) and the merge of the second store to A take entries out faster than a single missing term adds them, so p2 shows the reservation as a whole but none of its terms. The P2 counterexample of the pipeline model needs a threshold equal to the depth, which the RTL does not have.
+
+``p2_terms`` leaves no such slack. No store merges, so every drain has to wait for a slot without a window access, and a replay of a wrong color cancels the drain of its slot. A store lost in the full buffer then shows in the loads after its round, and each copy above fails on the first such load. Each of the seven failing copies also failed with ``+seed=2`` and ``+seed=3``, and the unchanged RTL passed ``p2_terms`` with seeds 2 to 4. The RTL has no separate S1, held and skid registers. Those accesses are the entries of the three-entry window, counted together by ``win_stores_base``, so the window was left out as a whole and entry by entry.
+
+Two terms are not shown by any sequence tried. The assumed request matters only in a cycle in which ``ls_req_ready`` stays high while the count reaches the depth. When the forced drain is requested, ``ls_req_ready`` can stay high only if that drain runs in the cycle before or gets the free slot of the current cycle, because otherwise its request lowers ``ls_req_ready`` (see Announcing a slot in the Microarchitecture chapter). The entry it frees is free before the extra store reaches S2, so the copy without this term loses no store, at least at the depth of 8 with the forced drain at 4 entries. A reissue takes only a slot in which no forced drain is requested, and ``p2_terms`` parks no store. In three trial runs of a similar sequence in which a tenth or a fifth of the stores missed, the probe found the reissue term deciding in 0 to 2 cycles per run on the unchanged RTL, and the copy without it passed all three. These trials are not kept as a run.
 
 The situations of p1, p3, p4, p5 and fill_slot are read from the probe. The limit of 28 cycles in p5 is the 22 cycles measured on every round plus a margin, and it is not derived from the model's bound of 16 cycles for the drain alone.
 
@@ -387,7 +432,7 @@ The runs below were made with ``tb/run.sh`` on the complete RTL (store buffer of
      - 47,419
      - 3.9
 
-The twelve runs of the first set took 22.3 s together, with other jobs running on the machine. With the five directed runs and the runs ``victim`` and ``predictor_reset``, ``sh tb/run.sh`` passed all nineteen in about 15 s (m1 0.11 s, m2 0.05 s, m3 0.05 s, p2 0.12 s, invalidate_overlap 0.20 s, victim 0.77 s, predictor_reset 0.09 s). With the runs p1, p3, p4, p5 and fill_slot added, ``sh tb/run.sh`` passed all 24 in 36.2 s with the machine at a load average of about 6 (p1 0.87 s, p3 0.89 s, p4 0.43 s, p5 0.75 s, fill_slot 1.25 s). The first nineteen took 31.9 s of that, against 20.8 s for the same nineteen at a lighter load, so the five new runs add about 4 s. Sign-off's bench and mutant checks take at most 12 runs, so they run the first twelve, and CI runs all 24 through ``make bench``. The first twelve runs also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
+The twelve runs of the first set took 22.3 s together, with other jobs running on the machine. With the five directed runs and the runs ``victim`` and ``predictor_reset``, ``sh tb/run.sh`` passed all nineteen in about 15 s (m1 0.11 s, m2 0.05 s, m3 0.05 s, p2 0.12 s, invalidate_overlap 0.20 s, victim 0.77 s, predictor_reset 0.09 s). With the runs p1, p3, p4, p5 and fill_slot added, ``sh tb/run.sh`` passed all 24 in 36.2 s with the machine at a load average of about 6 (p1 0.87 s, p3 0.89 s, p4 0.43 s, p5 0.75 s, fill_slot 1.25 s). The first nineteen took 31.9 s of that, against 20.8 s for the same nineteen at a lighter load, so the five new runs add about 4 s. With ``p2_terms`` and ``bist_fault`` added at the end, ``sh tb/run.sh`` passed all 26 in 34.8 s at a load average of about 13 (p2_terms 14,957 cycles in 1.2 s, bist_fault 70,127 cycles in 6.0 s), the first 24 taking 26.9 s in a run just before at the same load. Sign-off's bench and mutant checks take at most 12 runs, so they run the first twelve, and CI runs all 26 through ``make bench``. The first twelve runs also passed with seeds 2 to 4, and with all four-state variables started at random values and at all ones (``+verilator+rand+reset+2`` and ``+verilator+rand+reset+1``). On a copy of ``l1d`` that has its ports and no logic, every run fails with ``BENCH FAIL`` because ``ls_req_ready`` never rises after reset. The latency figures count clock cycles and do not depend on the timing of the SRAM model.
 
 Mutants
 -------
@@ -407,6 +452,26 @@ Predictor after reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 The Interface chapter states that the sweep after a core reset clears every predictor entry to color 0 with the hysteresis bit clear. The reference model starts every entry in that state after each core reset instead of allowing all eight states, so every measured hit after a reset is classed as predicted right or wrong from a cleared entry. ``+test=predictor_reset`` trains 64 PCs twice to color 2, which sets their hysteresis bits, resets the core, loads one line of each color from another PC, and then loads from each trained PC once, three cycles apart, to lines of colors 0 to 3. A load of color 0 must hit in 5 cycles and the others in 6, and no access may be left undecided.
+
+BIST on a faulty macro
+~~~~~~~~~~~~~~~~~~~~~~
+
+``l1d_bist`` checks every read of a macro against the written pattern and sets the macro's ``FAIL`` bit when any read differs. ``INJECT`` inverts that check for each read of its macro (``FAIL`` collects the comparison result XORed with ``INJECT``), as the Registers section of the Interface chapter states. With ``INJECT`` set, the good cells of a macro fail the inverted check, so a macro with a stuck cell fails as well as a working one.
+
+``+test=bist_fault`` runs BIST 25 times after a reset. For each of the 12 macros in turn it plants one stuck cell (a random word and bit, stuck at 0 on even macros and at 1 on odd ones) in the macro model and runs BIST once with ``INJECT`` at 0 and once with ``INJECT`` on that macro (even macros) or on the next macro (odd macros). ``FAIL`` must show exactly the faulty macro's bit, or that bit and the injected one, with ``PASS`` at 0. After the fault is removed, BIST must pass, and 400 random accesses follow. The run fails at once when fewer than all 12 macro models report that they can take a fault, as with sign-off's models or a netlist, so it never passes without having planted its faults. The unchanged RTL also passed it with seeds 2 and 3, and both bad copies below failed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - result of ``bist_fault``
+   * - ``l1d_bist`` with the comparison result forced to no mismatch (``fail <= fail | (12'd0 ^ inject)``)
+     - fails: macro 0 stuck at 0 in bit 22 of word 66: ``FAIL`` 0x000, expected 0x001. ``+test=bist`` passes on this copy.
+   * - ``l1d_tag_match`` with the comparator of the way 0 tag macro stuck at no mismatch
+     - fails: macro 0 stuck at 0 in bit 22 of word 66: ``FAIL`` 0x000, expected 0x001. ``+test=bist`` passes on this copy.
+   * - the bench built with macro models that cannot take a fault (those of ``tb/models/`` without the stuck cell)
+     - fails at cycle 325: a stuck cell can be planted only in macros 0x000, so the run cannot test BIST on a faulty macro
 
 Results
 ~~~~~~~
@@ -437,17 +502,20 @@ The mutants below were made by hand in a copy of ``rtl/`` and run with every run
    * - inverted clock at the clock gate of set 5
      - survives
      - none
-   * - BIST comparator of the way 0 tag macro stuck at no mismatch
-     - survives
-     - none
+   * - BIST comparator of the way 0 tag macro stuck at no mismatch (``l1d_tag_match``)
+     - killed by ``tb/run.sh`` only
+     - ``bist_fault``, none of the first twelve
+   * - BIST comparison result stuck at no mismatch for all 12 macros (``l1d_bist``)
+     - killed by ``tb/run.sh`` only
+     - ``bist_fault``, none of the first twelve
    * - store-buffer entry 3 left out of both halves of the drain choice
      - survives
      - none
 
-Three mutants survive any bench that keeps to the ports:
+Three mutants survive the first twelve runs, which are the runs of sign-off's mutant check:
 
-- A BIST comparator stuck at no mismatch. ``l1d_bist`` applies ``INJECT`` after the comparators: it forms ``FAIL`` as the comparison result XORed with ``INJECT``. The Registers section of the Interface chapter says instead that ``INJECT`` makes BIST expect the inverted data, which places it before the comparators. The RTL therefore does not match the Interface chapter. With working macros both forms set exactly the injected ``FAIL`` bits, so the difference never shows at the ports, and ``+test=bist`` (``FAIL`` equal to ``INJECT`` on each macro alone, on all of them and on none) passes on the mutant. No test through ``INJECT`` can kill it. Only a faulty macro would show it, and neither sign-off's macro models nor those in ``tb/models/`` have faults. Killing it needs the expected data inverted at the comparators of ``l1d_tag_match`` and ``l1d_way_mux``, a change of the frozen RTL, or the Registers section reworded to the RTL.
+- A BIST comparator stuck at no mismatch. With working macros every comparison matches, so such a comparator changes nothing at the ports, and ``+test=bist`` (``FAIL`` equal to ``INJECT`` on each macro alone, on all of them and on none) passes on the mutant. Only a faulty macro shows it, which ``+test=bist_fault`` plants (see BIST on a faulty macro). That run fails on the mutant and runs only in ``tb/run.sh``, because sign-off builds the bench with its own macro models, which cannot take a fault. In sign-off's mutant check the mutant therefore still survives.
 - An inverted clock at the clock gate of one set of the replacement state. No sequence makes the victim differ. The set's flops load ``group_state``, which changes only at rising edges, so the inverted gate loads at the falling edge the value that the set would load at the next rising edge. The set loads only in a cycle in which ``staged_valid`` is set and ``staged_set`` names it, and in that cycle every read of the set takes the staged value through the bypass. A set written in one cycle and read in the next two is read through the bypass in the cycle of the early load and from its flops, with the same value, after it. Mutant and RTL hold the same state at every rising edge, so the mutant is equivalent in a cycle-based simulation, and only a timing check of the falling-edge load could see it.
-- Store-buffer entry 3 left out of both halves of the drain choice. The entry is still chosen as a needed entry, by the threshold drain and by the fallbacks that pick any pending entry, so it drains beside an access to the other half or in a free slot later than it would have. Only the order and timing of drains and of ``ls_req_ready`` change, which the Interface chapter leaves free. All 24 runs of ``tb/run.sh`` pass on the mutant (built as for the directed cases above), ``+test=virus`` taking 21,452 cycles instead of 21,451 and ``+test=p5`` keeping its 22 cycles.
+- Store-buffer entry 3 left out of both halves of the drain choice. The entry is still chosen as a needed entry, by the threshold drain and by the fallbacks that pick any pending entry, so it drains beside an access to the other half or in a free slot later than it would have. Only the order and timing of drains and of ``ls_req_ready`` change, which the Interface chapter leaves free. All 24 runs that ``tb/run.sh`` had then pass on the mutant (built as for the directed cases above), ``+test=virus`` taking 21,452 cycles instead of 21,451 and ``+test=p5`` keeping its 22 cycles.
 
 On the unchanged RTL the same command passed all 14 runs in 13.8 s, with ``+test=victim`` taking 15,247 cycles (0.8 s) and ``+test=predictor_reset`` 1,689 cycles (0.1 s), both on a shared machine.

@@ -19,6 +19,9 @@ module l1d_probe;
   logic       head_store;
   logic       fill_slot_lost;
   logic       entry_skipped;
+  logic [5:0] claim;
+  logic [5:0] depth;
+  logic       room_alone;
 
   initial
     probe_bound = 1'b1;
@@ -40,6 +43,15 @@ module l1d_probe;
 
   // p5: a needed store-buffer entry kept out of the drain choice by a store in S2
   assign entry_skipped = |(u_store_buffer.match & u_store_buffer.needed & u_store_buffer.entry_valid & u_store_buffer.entry_dirty & ~u_store_buffer.drained) & u_store_buffer.s2_store_write;
+
+  // p2_terms: the store-buffer reservation alone holds ready low
+  assign claim = u_pipe.sb_claim_next;
+  assign depth = 6'(u_pipe.STORE_BUFFER_ENTRIES);
+  assign room_alone = u_pipe.phase == 2'd2 & !u_pipe.bist_busy & !u_pipe.bist_start & !u_pipe.announce
+                    & (3'(u_pipe.win_count_base) + 3'(u_pipe.ready_q) < 3'd3)
+                    & (u_pipe.park_count + 4'(u_pipe.win_count) + 4'(u_pipe.ready_q) < 4'd8)
+                    & (u_pipe.resp_claim < (u_pipe.resp_pop ? 4'd7 : 4'd6))
+                    & !u_pipe.sb_room_next;
 
   // a fill write chosen a cycle ahead whose slot goes to an access
   assign fill_slot_lost = running & u_pipe.fill_write_slot & !u_pipe.fill_write_grant;
@@ -70,6 +82,20 @@ module l1d_probe;
     // p2: no room left by the store-buffer reservation
     if (u_pipe.rst_n && u_pipe.phase == 2'd2 && !u_pipe.sb_room_next)
       count_situation("p2_ready_held_by_reservation");
+
+    // p2_terms: cycles in which ready would rise without one term of the count
+    if (u_pipe.rst_n && room_alone) begin
+      if (u_pipe.sb_used != 0 && claim - 6'(u_pipe.sb_used) < depth)
+        count_situation("p2_term_used");
+      if (u_pipe.s2_store_write && claim - 6'd1 < depth)
+        count_situation("p2_term_s2");
+      if (u_pipe.win_stores_base != 0 && claim - 6'(u_pipe.win_stores_base) < depth)
+        count_situation("p2_term_window");
+      if (u_pipe.ready_q && claim - 6'd1 < depth)
+        count_situation("p2_term_request");
+      if (claim == depth)
+        count_situation("p2_term_next");
+    end
 
     if (u_pipe.rst_n && entry_skipped)
       count_situation("p5_needed_entry_skipped");

@@ -26,6 +26,26 @@ package l1d_ref_pkg;
     return situation_hits.exists(name) ? situation_hits[name] : 0;
   endfunction
 
+  // a stuck cell that the bench plants in one macro model of tb/models. Each of those models sets its bit in
+  // fault_models at time 0, and other macro models (sign-off's, a netlist's) set none, so a run can tell.
+  int        fault_macro = -1;
+  bit [7:0]  fault_address;
+  int        fault_bit;
+  bit        fault_value;
+  bit [11:0] fault_models;
+
+  // macro number from the instance path: u_tagN is N, u_data_wW_hH is 4 + 2W + H, anything else -1
+  function automatic int macro_number(string path);
+    for (int i = 0; i + 5 < path.len(); i++) begin
+      if (path.substr(i, i + 4) == "u_tag" && path[i + 5] inside {["0":"3"]})
+        return path[i + 5] - "0";
+      if (i + 11 < path.len() && path.substr(i, i + 7) == "u_data_w" && path.substr(i + 9, i + 10) == "_h" &&
+          path[i + 8] inside {["0":"3"]} && path[i + 11] inside {["0":"1"]})
+        return 4 + 2 * (path[i + 8] - "0") + (path[i + 11] - "0");
+    end
+    return -1;
+  endfunction
+
   function automatic void bench_note(string message);
     $display("note cycle %0d: %s", cycle, message);
   endfunction

@@ -1467,6 +1467,10 @@ module l1d_tb;
   endtask
 
   task automatic run_bist(bit [11:0] inject, string what);
+    run_bist_expect(inject, inject, what);
+  endtask
+
+  task automatic run_bist_expect(bit [11:0] inject, bit [11:0] expected, string what);
     bit [31:0] status;
     bit [31:0] control;
     int        polls = 0;
@@ -1489,9 +1493,9 @@ module l1d_tb;
       bench_fail({what, ": BIST never set DONE"});
     if (!busy_seen)
       bench_fail({what, ": BUSY never read as 1"});
-    if (status[27:16] != inject)
-      bench_fail($sformatf("%s: FAIL 0x%03h, expected 0x%03h", what, status[27:16], inject));
-    if (status[2] != (inject == 0))
+    if (status[27:16] != expected)
+      bench_fail($sformatf("%s: FAIL 0x%03h, expected 0x%03h", what, status[27:16], expected));
+    if (status[2] != (expected == 0))
       bench_fail($sformatf("%s: PASS %0d with FAIL 0x%03h", what, status[2], status[27:16]));
     if (status[0])
       bench_fail({what, ": BUSY still 1 with DONE"});
@@ -1563,6 +1567,49 @@ module l1d_tb;
       for (int way = 0; way < 5; way++)
         traffic.lines.push_back({26'(6100 + way), 8'(5 + 31 * set)});
     traffic.remaining = 1500;
+    core.source = traffic;
+    while (traffic.remaining > 0)
+      tick();
+    finish_test();
+  endtask
+
+  // BIST with a stuck cell in one macro model at a time, which only the models of tb/models can take
+  task automatic test_bist_fault();
+    l1d_random_source traffic;
+    bit [11:0]        inject;
+
+    cycle_limit = 120000;
+    reset_both();
+    tick(40);
+    if (fault_models != 12'hfff) begin
+      bench_fail($sformatf("a stuck cell can be planted only in macros 0x%03h, so the run cannot test BIST on a faulty macro",
+                           fault_models));
+      finish_run();
+    end
+
+    for (int macro = 0; macro < 12; macro++) begin
+      fault_macro = macro;
+      fault_address = 8'(random_range(0, 255));
+      fault_bit = random_range(0, macro < 4 ? 31 : 255);
+      fault_value = 1'(macro);
+      run_bist_expect(12'h000, 12'(1 << macro),
+                      $sformatf("macro %0d stuck at %0d in bit %0d of word %0d", macro, fault_value, fault_bit,
+                                fault_address));
+
+      // INJECT inverts the check of every read, and the reads of the good cells then fail
+      inject = macro % 2 == 0 ? 12'(1 << macro) : 12'(1 << (macro + 1) % 12);
+      run_bist_expect(inject, inject | 12'(1 << macro),
+                      $sformatf("macro %0d stuck, INJECT 0x%03h", macro, inject));
+    end
+
+    fault_macro = -1;
+    run_bist(12'h000, "pass after the fault is removed");
+
+    traffic = new(model);
+    for (int set = 0; set < 8; set++)
+      for (int way = 0; way < 5; way++)
+        traffic.lines.push_back({26'(6200 + way), 8'(9 + 29 * set)});
+    traffic.remaining = 400;
     core.source = traffic;
     while (traffic.remaining > 0)
       tick();
@@ -1948,6 +1995,69 @@ module l1d_tb;
     finish_test();
   endtask
 
+  // P2 terms: PCs 256 to 383 are left to stores that must miss their color, each trained only by those stores
+  bit [1:0] wrong_pc_color[int];
+  int       wrong_pc_next;
+
+  function automatic bit [8:0] wrong_pc(bit [1:0] color);
+    for (int attempt = 0; attempt < 128; attempt++) begin
+      int pc = 256 + wrong_pc_next % 128;
+      wrong_pc_next++;
+      if ((wrong_pc_color.exists(pc) ? wrong_pc_color[pc] : 2'd0) != color) begin
+        wrong_pc_color[pc] = color;
+        return 9'(pc);
+      end
+    end
+    return 9'd256;
+  endfunction
+
+  // P2 terms: back-to-back stores to one half of distinct resident half-lines, so that none merges, with wrong
+  // colors and late page numbers mixed in, so that replays keep stores in S2 and the window while the buffer fills
+  task automatic test_p2_terms();
+    int        wrong_percent[3] = '{0, 30, 60};
+    int        late_percent[3] = '{0, 20, 50};
+    bit [33:0] lines[$];
+    bit        half;
+    access_t   access;
+
+    cycle_limit = 60000;
+    reset_both();
+    warm_resident(8);
+
+    for (int round = 0; round < 90; round++) begin
+      half = 1'(random_range(0, 1));
+      lines = resident;
+      for (int k = lines.size() - 1; k > 0; k--) begin
+        int        other = random_range(0, k);
+        bit [33:0] line = lines[k];
+        lines[k] = lines[other];
+        lines[other] = line;
+      end
+      tick(40);
+      for (int k = 0; k < 14; k++) begin
+        access = store({lines[k], half, 5'(8 * random_range(0, 3))}, 2'd3, random_data());
+        if (random_percent(wrong_percent[round % 3]))
+          access.pc = wrong_pc(lines[k][7:6]);
+        if (random_percent(late_percent[(round / 3) % 3]))
+          access.tlb_delay = random_range(1, 3);
+        void'(issue(access));
+      end
+      wait_idle("P2 terms stores");
+
+      // a store lost in a full buffer shows in these loads
+      for (int k = 0; k < 14; k++)
+        for (int word = 0; word < 4; word++)
+          void'(issue(load({lines[k], half, 5'(8 * word)})));
+      wait_idle("P2 terms reload");
+    end
+    report_situation("p2_term_used", 100);
+    report_situation("p2_term_s2", 50);
+    report_situation("p2_term_window", 50);
+    report_situation("p2_term_request", 20);
+    report_situation("p2_term_next", 100);
+    finish_test();
+  endtask
+
   // an invalidate that arrives in the cycle in which the one before it completes
   task automatic test_invalidate_overlap();
     bit [33:0] first;
@@ -2243,6 +2353,8 @@ module l1d_tb;
       "p4":         test_p4();
       "p5":         test_p5();
       "fill_slot":  test_fill_slot();
+      "p2_terms":   test_p2_terms();
+      "bist_fault": test_bist_fault();
       default: begin
         bench_fail($sformatf("unknown test %s", test_name));
         finish_run();

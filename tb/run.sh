@@ -11,14 +11,14 @@ rtl=${L1D_TB_RTL:-$(ls rtl/*.sv)}
 
 verilator --binary --timing -j ${L1D_TB_JOBS:-2} -Wno-fatal -Wno-lint -Wno-style \
   --top-module l1d_tb -Mdir "$out/obj" -o l1d_tb \
-  $rtl tb/models/*.sv $bench tb/l1d_probe.sv > "$out/build.log" 2>&1
+  $rtl $bench tb/models/*.sv tb/l1d_probe.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$out/build.log"
   echo "build FAIL"
   exit 1
 fi
 
-runs=${L1D_TB_RUNS:-"virus hits replay stores evict invalidate credits drain random:1 reset_core reset_apb bist m1 m2 m3 p2 invalidate_overlap victim predictor_reset p1 p3 p4 p5 fill_slot"}
+runs=${L1D_TB_RUNS:-"virus hits replay stores evict invalidate credits drain random:1 reset_core reset_apb bist m1 m2 m3 p2 invalidate_overlap victim predictor_reset p1 p3 p4 p5 fill_slot p2_terms bist_fault"}
 failed=0
 total_start=$(date +%s.%N)
 for run in $runs; do

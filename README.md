@@ -58,7 +58,7 @@ Figures of the run: 25,753 endpoints timed for setup in func at SS, 98.1 mW at t
 
 The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator`, Icarus Verilog (`iverilog`, for the scan shift and four-state simulations), a Python with the `klayout` module (`$PYTHON_EXE`, for the GDS) and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 24 bench runs, and prints a closing line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 26 bench runs, and prints a closing line of passed and failed checks.
 
 The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage included, and the hand-off views (`ROUTED_DB=...` names another routed database for fill and GDS), then runs `signoff run signoff/l1d.toml` and the project's own checks for what signoff does not measure: the scan shift simulation, the four-state simulation, the scan chain, utilization, SLVT and skew checks, the floorplan check and the check of the macro Liberty copy. Each own check runs its bad cases too. An own check that fails is open only under a row of its key in signoff/pending. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. After the sign-off, whatever its verdict, `make handoff` draws the activity and IR views from its power and IR tables.
 
@@ -69,7 +69,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 | `make patch` | the ECO stage with new and resized cells and an incremental route (6_3_patch.odb); not yet routed to the end, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
 | `make views` | the layout and timing views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the activity view and the IR maps and hot-spot lists per rail, from the tables of the full sign-off run (`make signoff` runs it) |
-| `make bench` | the 24 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
+| `make bench` | the 26 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
 | `make model` | the two Murphi models (outside CI) |
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
@@ -88,9 +88,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - Release 1.0 is not declared, because the block is not signed off. IR, power and the activity view have run on run 10's layout (drop 1.39% on VDD and 1.42% on VSS against 2.4%, estimates). The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.5 mW) leaves out 4.58 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - Items that fail today are listed in signoff/pending with their figures.
-- Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its three terms is left out, and invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 24 runs in 36 s on a loaded machine, of which the five new runs take about 4 s.
+- Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its terms is left out. `+test=p2_terms` leaves no entry of slack and fails on a copy without the entries in use, without the store in S2, without the window's stores (as a whole and entry by entry) and with the request of the next cycle left out. Two terms are still shown by no sequence: the assumed request of the current cycle, whose copy loses no store and fails only on the probe's count, and the reissued store, which the run never parks. invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 26 runs in 34.8 s at a load average of about 13.
 - The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
-- Three mutants in the 'all' draw survive (Verification chapter, section Mutants). A BIST comparator stuck at 'no mismatch' cannot be killed through INJECT, because the RTL applies INJECT after the comparators, while the Interface chapter says that INJECT makes BIST expect the inverted data. The RTL does not match the specification there, and only an RTL change or a reworded Registers section settles it. An inverted clock at one set's replacement-state clock gate loads the same value half a cycle early, and every read in that cycle takes the bypass, so no sequence changes the victim. Store-buffer entry 3 left out of the drain choice changes only the drain timing, which the interface leaves free, and all 24 runs pass on it. `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
+- Three mutants in the 'all' draw survive sign-off's mutant check, which runs the first twelve bench runs with sign-off's own macro models (Verification chapter, section Mutants). A BIST comparator stuck at 'no mismatch' changes nothing while every macro works. `+test=bist_fault` plants a stuck cell in each of the bench's own macro models in turn and fails on that mutant, but it cannot run on sign-off's models, which take no fault. The Registers section of the Interface chapter now states what the RTL does with INJECT: it inverts the check of every BIST read of its macro (FAIL collects the comparison XORed with INJECT). An inverted clock at one set's replacement-state clock gate loads the same value half a cycle early, and every read in that cycle takes the bypass, so no sequence changes the victim. Store-buffer entry 3 left out of the drain choice changes only the drain timing, which the interface leaves free. `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
 - The reference model starts the predictor cleared after every core reset, and `+test=predictor_reset` checks the sweep's clear of the predictor.
 
 ## Documents
