@@ -14,12 +14,24 @@ source flow/late.tcl
 #   goes to SLVT, round by round, clock tree cells excepted, so that the tree
 #   and its skew stay as built;
 # - hold: a swapped cell on a path that then misses hold goes back to LVT;
-#   on a path that still misses hold, one buffer or hold cell at a time goes
-#   from LVT to its RVT twin (the buffer library is read in RVT too), and
-#   back again if that makes a path miss setup.
+#   on a path that still misses hold, one buffer, hold cell or flop at a
+#   time goes from LVT to its RVT twin (the buffer and flop libraries are
+#   read in RVT too), and back again if that makes a path miss setup.
 # Cells are never added, moved or resized, and the stage checks that.
+#
+# The stage times the layout as sign-off does. The cut layers get the
+# platform's via resistances (setRC.tcl) before the extraction, since the
+# kit's technology LEF gives them none, and the constraints are read after
+# it: the port budgets' at_mean_arrival takes its -reference_pin when the SDC
+# is read, and without parasitics it took a register 13.6 ps early on run 10,
+# which hid a setup miss of 5.8 ps on ls_req_pc paths from this stage.
 
-load_tree_design
+set ::clock_tree_built 1
+read_libraries
+read_db $in_db
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 set reports_dir $reports
 set step_times {}
@@ -60,10 +72,10 @@ proc on_clock_tree {inst} {
   return 0
 }
 
-# the RVT twin of an LVT buffer, inverter or hold cell, or ""
+# the RVT twin of an LVT buffer, inverter, hold cell or flop, or ""
 proc rvt_twin {master} {
   set name [$master getName]
-  if {![regexp {^(BUF|HB|INV)} $name] || ![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R twin]} {
+  if {![regexp {^(BUF|HB|INV|SDFH|DFFH)} $name] || ![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R twin]} {
     return ""
   }
   if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
@@ -135,6 +147,11 @@ foreach inst [$block getInsts] {
 step extract_before {
   extract_routed_parasitics
 }
+read_constraints
+source $rc_script
+set_dont_use $dont_use
+set_late_parasitics
+free_test_ports
 set channel [open $reports_dir/6_2_eco_slack.txt w]
 puts $channel "before: [worst_slacks] (corner, worst setup, worst hold in ps)"
 puts $channel "before: slew misses [sta::max_slew_violation_count],\
@@ -183,7 +200,10 @@ step setup {
   }
 }
 
-# hold: a swapped cell on a path that misses hold goes back
+# hold: a swapped cell on a path that misses hold goes back, and paths with
+# less than 2 ps to spare get slower cells, since this stage's slack has come
+# within 0.1 ps of sign-off's but not closer (ps)
+set hold_margin 2
 step hold {
   for {set round 1} {$round <= 4} {incr round} {
     set reverted 0
@@ -208,7 +228,7 @@ step hold {
   for {set round 1} {$round <= 6} {incr round} {
     set slowed 0
     foreach corner $::corners {
-      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $::hold_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
         foreach inst [path_insts $path] {
           if {[swap_down $inst]} {

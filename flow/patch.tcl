@@ -361,11 +361,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set no_access {}
 step detailed_route {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports_dir/6_3_patch_drc.rpt \
-                   -droute_end_iter 64 -save_guide_updates -verbose 1} message]} {
+    # the error that the router raises names no pin, so its log is kept
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/6_3_patch_drc.rpt \
+                         -droute_end_iter 64 -save_guide_updates -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if {$pins eq "" || $attempt == 4} {
       error "detailed route of the ECO failed: $message"
     }
