@@ -126,3 +126,13 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass on run 10's layout
      - 9,696
      - 11-patch.rst
+   * - 12
+     - run 10's route; threshold-swap ECO stage with sign-off's timing view (27 SLVT, 6 RVT swaps); ECO stage with new cells stopped at DRT-1231
+     - full sign-off of the layout (SIGNOFF OPEN, 26 checks pass, clocks open)
+     - +5.4 (sign-off)
+     - 0
+     - +4.2 at FF, +7.0 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass
+     - 9,696
+     - 12-eco-timing.rst

@@ -10,11 +10,11 @@ l1d,core_area_um2,63817.7
 l1d,die_area_um2,66079
 l1d,excepted_endpoints,128
 l1d,exceptions,18
-l1d,hold_slack_ns,-0.000915
+l1d,hold_slack_ns,0.004249
 l1d,max_delays_ns,11.111
 l1d,period_ns,1.111
-l1d,power_mw,98.1154
-l1d,setup_slack_ns,-0.005845
+l1d,power_mw,98.1158
+l1d,setup_slack_ns,0.005375
 l1d,synth_cells,48791
 l1d,timed_endpoints,52400
 l1d,wire_length_um,897646
