@@ -114,7 +114,7 @@ Full sign-off
      - 9.75 and 9.91 mV (1.39% and 1.42%)
      - 9.75 and 9.91 mV (1.39% and 1.42%)
 
-The own checks (build/signoff/own/summary.txt) passed: scan shift simulation on the final netlist (342 s), four-state simulation, scan chains, utilization, SLVT share, skew, floorplan and the macro Liberty strip. The lock check was not applicable in the clone, because no locked copy of the limits stands beside it (sign-off: "there is no ../shared/lock, so nothing was compared"); in the repository's own folder it passed in ``signoff run --only lock,design,bench,mutants,coverage`` at commit 58675f4. The swaps change no wire, so run 10's routed picture (runs/10-closure/layout-routed.png) is this layout's too. The IR maps, their hot-spot lists and the activity view in runs/12-eco-timing/ are copies of what ``make handoff`` drew in build/l1d/views/; every power and IR figure rests on the stated macro power and the typical-only macro model, so it is an estimate.
+The own checks (build/signoff/own/summary.txt) passed: scan shift simulation on the final netlist (342 s), four-state simulation, scan chains, utilization, SLVT share, skew, floorplan and the macro Liberty strip. The lock check was not applicable in the clone, because no locked copy of the limits stands beside it; sign-off compared nothing there; in the repository's own folder it passed in ``signoff run --only lock,design,bench,mutants,coverage`` at commit 58675f4. The swaps change no wire, so run 10's routed picture (runs/10-closure/layout-routed.png) is this layout's too. The IR maps, their hot-spot lists and the activity view in runs/12-eco-timing/ are copies of what ``make handoff`` drew in build/l1d/views/; every power and IR figure rests on the stated macro power and the typical-only macro model, so it is an estimate.
 
 What this leaves
 ----------------
