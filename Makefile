@@ -51,7 +51,7 @@ STAGE_IN_5_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
 STAGE_IN_6_1_grt := $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
 STAGE_IN_6_route := $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
 STAGE_IN_6_2_eco := $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
-STAGE_IN_6_3_patch := $(BUILD)/6_2_eco.odb flow/patch.tcl $(LATE)
+STAGE_IN_6_3_patch := $(BUILD)/6_2_eco.odb flow/patch.tcl flow/patch_route.py $(LATE)
 STAGES := 1_synth 2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_grt 6_route 6_2_eco 6_3_patch
 
 .PHONY: FORCE
@@ -120,9 +120,24 @@ $(BUILD)/6_3_patch_grt.odb: $(BUILD)/6_3_patch_before.spef
 	PATCH_STEP=repair IN_DB=$(BUILD)/6_2_eco.odb PATCH_SPEF=$< SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_3_patch.log flow/patch.tcl
 
+# The route runs in rounds, each an OpenROAD run of its own (see
+# flow/patch_route.py): exit status 3 asks for another round with more nets
+# released, 4 for the last round, which runs the router to its own end.
 $(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
-	PATCH_STEP=route IN_DB=$< OUT_DB=$@ REPORTS=$(REPORTS) \
-	$(OPENROAD) -log $(LOGS)/6_3_patch_route.log flow/patch.tcl
+	rm -f $@ $(BUILD)/6_3_patch_release.txt
+	round=1; while true; do \
+	  PATCH_ROUND=$$round PATCH_RELEASE=$(BUILD)/6_3_patch_release.txt IN_DB=$< OUT_DB=$@ REPORTS=$(REPORTS) \
+	  PATCH_NETS=$(BUILD)/6_3_patch_nets.tcl \
+	  openroad -exit -no_init -python flow/patch_route.py > $(LOGS)/6_3_patch_route_$$round.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(patch route|WARNING: detailed|ERROR)' $(LOGS)/6_3_patch_route_$$round.log; \
+	  case $$status in \
+	    0) break ;; \
+	    3) round=$$((round + 1)) ;; \
+	    4) round=4 ;; \
+	    *) exit $$status ;; \
+	  esac; \
+	done; test -f $@
 
 $(BUILD)/6_3_patch.odb: $(BUILD)/6_3_patch_routed.odb
 	PATCH_STEP=report IN_DB=$< SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \

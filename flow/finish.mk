@@ -1,8 +1,8 @@
 # the routed database that fill and the GDS start from; its own name, since
 # IN_DB on make's command line would reach every stage and check below.
-# The ECO stage with new cells (make patch, 6_3_patch.odb) has not yet
-# finished a route, so the default stays the threshold-swap ECO stage.
-ROUTED_DB ?= $(BUILD)/6_2_eco.odb
+# The default is the last ECO stage, with new cells (make patch), whose
+# route holds every net that it does not change (flow/patch_route.py).
+ROUTED_DB ?= $(BUILD)/6_3_patch.odb
 FINAL := $(BUILD)/7_final
 VIEWS := $(BUILD)/views
 PYTHON_EXE ?= python3

@@ -15,46 +15,44 @@ source flow/late.tcl
 # the same values on the cut layers before it extracts, so that it repairs
 # against the parasitics that sign-off reads.
 #
-# The stage runs as four OpenROAD runs (PATCH_STEP). An extraction rewrites
-# the wires of the loaded database: on run 10's layout, 58,911 of 58,930
-# nets had fewer wire entries after extract_parasitics. A database written
-# after it is no longer the routed layout, and the detailed router found
-# 1,266,121 markers on it a third of the way through its first pass. So no
-# run that extracts writes a database, and the router runs alone, with the
-# machine's memory to itself.
-# - extract: the extraction with the via resistances, to 6_3_patch_before.spef;
-# - repair: reads that SPEF, reports the slack, repairs, legalises, removes
-#   the changed nets' wires and routes them globally; writes
-#   6_3_patch_grt.odb and the list of nets left to the detailed router with
-#   the wire checksums of all others (6_3_patch_nets.tcl);
-# - route: the detailed route on the database alone, on the pinned thread
-#   count; writes 6_3_patch_routed.odb;
-# - report: extraction, slack and reports of the routed database.
+# The stage runs as four OpenROAD runs. An extraction rewrites the wires of
+# the loaded database: on run 10's layout, 58,911 of 58,930 nets had fewer
+# wire entries after extract_parasitics. A database written after it is no
+# longer the routed layout, and the detailed router found 1,266,121 markers
+# on it a third of the way through its first pass. So no run that extracts
+# writes a database, and the router runs alone, with the machine's memory to
+# itself.
+# - extract (PATCH_STEP=extract): the extraction with the via resistances,
+#   to 6_3_patch_before.spef;
+# - repair (PATCH_STEP=repair): reads that SPEF, reports the slack, repairs,
+#   legalises, removes the changed nets' wires and routes them globally;
+#   writes 6_3_patch_grt.odb and the list of nets left to the detailed
+#   router (6_3_patch_nets.tcl);
+# - route (flow/patch_route.py): the detailed route of those nets alone,
+#   with every other net's wires held; writes 6_3_patch_routed.odb;
+# - report (PATCH_STEP=report): extraction, slack and reports of the routed
+#   database.
 #
-# Steps of the repair and route runs:
-# - extract with the via resistances, and report the slack;
+# Steps of the repair run:
 # - global_route -start_incremental, then repair_timing for setup and hold
 #   with small margins (the kit's hold buffers allowed for hold);
 # - detailed_placement with every cell that the repair left alone locked, so
 #   that only new and resized cells move;
-# - odb::dbWire_destroy on each net whose pins changed or moved,
-#   global_route -end_incremental, and detailed_route. On a database with
-#   wires, the installed router runs its first three iterations in its
-#   incremental mode, which routes the nets without wires, over the whole
-#   die; later iterations work only where markers are. A pin that the router
-#   finds without an access point (DRT-1231) has its net's wires removed too,
-#   and the route runs again;
-# - the stage counts the nets whose wires differ from before although their
-#   pins did not change, which shows whether the router kept them;
-# - the report run extracts the routed database and writes no database.
+# - odb::dbWire_destroy on each net whose pins changed or moved, and
+#   global_route -end_incremental.
+# The detailed router, given this database as it is, reroutes the whole die:
+# with 57 changed nets on run 10's layout, its first two iterations took
+# 38.5 minutes each on 12 threads, left 3,239 and 2,750 markers, and then
+# stopped at DRT-1231 on a pin of a net that the repair had not touched.
+# The route step therefore holds the other nets' wires (flow/patch_route.py).
 
 set reports_dir $reports
 set step_times {}
 set patch_step $::env(PATCH_STEP)
-if {$patch_step ni {extract repair route report}} {
-  error "PATCH_STEP must be extract, repair, route or report, not $patch_step"
+if {$patch_step ni {extract repair report}} {
+  error "PATCH_STEP must be extract, repair or report, not $patch_step"
 }
-# the nets left to the detailed router, and the wire checksums of all others
+# the nets left to the detailed router
 set nets_file $build_dir/6_3_patch_nets.tcl
 
 # the platform's via resistances (ohm a cut), as sign-off's extraction uses them
@@ -126,29 +124,6 @@ proc net_table {} {
   }
   return $table
 }
-# a net's wires in short: length, number of entries, and a checksum of the
-# encoded wire (its opcodes and data)
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return none
-  }
-  set count [$wire count]
-  set sum 0
-  for {set index 0} {$index < $count} {incr index} {
-    set sum [expr {($sum * 31 + [$wire getOpcode $index] * 7 + [$wire getData $index]) % 1000000007}]
-  }
-  return [list [$wire length] $count $sum]
-}
-proc wire_table {} {
-  set table [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} {
-      dict set table [$net getName] [wire_signature $net]
-    }
-  }
-  return $table
-}
 
 
 if {$patch_step eq "extract"} {
@@ -185,7 +160,6 @@ flush $channel
 
 set cells_before [cell_table]
 set nets_before [net_table]
-set wires_before [wire_table]
 
 # Register clock pins on upper tree nets. The tree stage gives a flop that
 # hangs on a net above the leaves a buffer of its own when its clock-pin slew
@@ -324,17 +298,6 @@ write_db $out_db
 set channel_nets [open $nets_file w]
 puts $channel_nets "# written by flow/patch.tcl (repair step)"
 puts $channel_nets [list set destroyed $destroyed]
-set kept_signatures [dict create]
-set rerouted [dict create]
-foreach name $destroyed {
-  dict set rerouted $name 1
-}
-dict for {name signature} $wires_before {
-  if {![dict exists $rerouted $name]} {
-    dict set kept_signatures $name $signature
-  }
-}
-puts $channel_nets [list set wires_before $kept_signatures]
 close $channel_nets
 puts $channel "cells added:"
 foreach name $added {
@@ -348,83 +311,7 @@ close $channel
 write_step_times $reports_dir/6_3_patch_repair_times.txt
 }
 
-if {$patch_step eq "route"} {
-read_db $in_db
-set block [ord::get_db_block]
-source $nets_file
-set channel [open $reports_dir/6_3_patch.txt a]
-# the router's result depends on its thread count, which is pinned here
-# (run 11's first try routed on 4 threads, since read_libraries sets the
-# flow's count of 4)
-set_thread_count $route_thread_count
-set_routing_layers -signal M2-M7 -clock M4-M7
-set no_access {}
-step detailed_route {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    # the error that the router raises names no pin, so its log is kept
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/6_3_patch_drc.rpt \
-                         -droute_end_iter 64 -save_guide_updates -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$pins eq "" || $attempt == 4} {
-      error "detailed route of the ECO failed: $message"
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net eq "NULL"} {
-        error "detailed route: no net for the pin $pin without access point"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend no_access $pin
-      lappend destroyed [$net getName]
-    }
-    puts "detailed route: pins without access point, their nets' wires removed: $pins"
-  }
-}
-set violations [detailed_route_num_drvs]
-puts $channel "pins without access point whose nets were rerouted as well: [llength $no_access] $no_access"
-puts $channel "violations after detailed route: $violations"
-
-# did the router keep the wires of the nets that were not rerouted?
-set rerouted [dict create]
-foreach name $destroyed {
-  dict set rerouted $name 1
-}
-set kept 0
-set changed {}
-foreach {name signature} $wires_before {
-  if {[dict exists $rerouted $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  if {[wire_signature $net] eq $signature} {
-    incr kept
-  } else {
-    lappend changed $name
-  }
-}
-puts $channel "nets not rerouted: wires kept $kept, wires changed [llength $changed] [lrange $changed 0 19]"
-flush $channel
-
-write_db $out_db
-close $channel
-write_step_times $reports_dir/6_3_patch_route_times.txt
-if {$violations > 0} {
-  puts "WARNING: detailed route of the ECO leaves $violations violations"
-}
-}
+# the route step is flow/patch_route.py, run by openroad -python
 
 if {$patch_step eq "report"} {
 set ::clock_tree_built 1
@@ -455,6 +342,16 @@ set channel [open $reports_dir/6_3_patch.txt a]
 puts $channel "after: [worst_slacks]"
 puts $channel "after: slew misses [sta::max_slew_violation_count],\
   capacitance misses [sta::max_capacitance_violation_count]"
+# register clock pins over the slew limit by the slow corner's extraction
+# (sign-off judges them at TT, where slews are lower)
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 60} {
+    lappend slow_clock_pins [list [get_full_name $pin] [format %.1f $slew]]
+  }
+}
+puts $channel "after: register clock pins over 60 ps at SS: [llength $slow_clock_pins] [lrange $slow_clock_pins 0 9]"
 close $channel
 save_layout_image $reports_dir/6_3_patch.png 0
 write_step_times $reports_dir/6_3_patch_report_times.txt
