@@ -19,7 +19,7 @@ The L2 link protocol and the pipeline's reads and writes of the tag, dirty, stor
 Running
 -------
 
-``make model`` calls ``make -C model``. For each model or variant it writes the Murphi source to ``build/model/``, generates the verifier with ``rumur --threads 2``, compiles it with ``cc -O2 -mcx16`` and runs it under ``timeout 300``. A run passes only when the verifier exits with status 0 and reports ``No error found``. An invariant or assertion that fails, a deadlock, a cover that is never reached, a crash or the time limit each fail the run, which then prints the rules of the trace.
+``make model`` calls ``make -C model``. For each model or variant it writes the Murphi source to ``build/model/``, generates the verifier with ``rumur --threads 2``, compiles it with ``cc -O2 -mcx16`` and runs it under ``timeout 300`` with its address space limited to 2 GiB by ``ulimit -v``. A run passes only when the verifier exits with status 0 and reports ``No error found``. An invariant or assertion that fails, a deadlock, a cover that is never reached, a crash, the time limit or the memory limit each fail the run, which then prints the rules of the trace.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ Running
    * - ``clean``
      - removes ``build/model/``
 
-``THREADS`` and ``LIMIT`` set the verifier threads and the time limit in seconds. Every run below used two threads.
+``THREADS``, ``LIMIT`` and ``MEMORY`` set the verifier threads, the time limit in seconds and the address-space limit in KiB (2097152 by default). Every run below used two threads.
 
 Message model
 -------------
@@ -66,7 +66,22 @@ Data has two values per line. A store makes its own copy ``New`` and every other
    * - reach
      - covers for an invalidate that waits for a received fill, a miss that waits for its writeback, a read held on a busy line, an invalidate credit that arrives before the writeback beats are applied, a read for store of a read-only copy, and interleaved fill beats
 
-The model leaves out addresses, halves and byte lanes, the store buffer, resets and the initial credit grant (it starts with all credits granted), and request credits above 2. A fill is written at any time after both beats and its victim's eviction, and either buffer may go first, so the RTL's choice of the buffer a cycle ahead, oldest first, is one of the orders checked. Ready and the drain choice do not appear in this model.
+The model leaves out addresses, halves and byte lanes, the store buffer, resets and the initial credit grant (it starts with all credits granted), and request credits above 2. Fill credits return as soon as the fill is written, where the RTL returns them as pulses in the following cycles. A miss waits for the writeback of its line before it sends its request, where the RTL parks the access in S2 before it takes a fill buffer. Every rule fires on its own, so a message or a credit can wait any number of steps.
+
+The three decisions that the RTL makes a cycle ahead appear in this model as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - decision
+     - message model
+   * - ready
+     - The L2 links carry no ready signal. The cache sends a request or a writeback beat only against a credit that it holds at the start of the cycle (``req_credits`` and ``evict_credits`` in ``l1d_l2_link``), so a credit pulse can be used from the next cycle, and ``l2_req_valid``, ``l2_evict_valid``, ``l2_fill_credit`` and ``l2_inv_credit`` come from registers. In the model a returned credit is used by a later rule, which covers that delay.
+   * - drain choice
+     - not modeled, because the store buffer is left out
+   * - fill buffer
+     - A fill is written at any time after both beats and its victim's eviction, and either buffer may go first. The RTL's choice of the older ready buffer in the cycle before its slot (``fill_write_id`` and ``fill_write_slot``) is one of the orders checked.
 
 Pipeline model
 --------------
@@ -75,13 +90,13 @@ Each firing of the rule ``cycle`` is one clock cycle of the pipeline. In that cy
 
 A wrong color found in S2 makes the access replay in the macro slot of the same cycle. The access that was in S1 is held, the request accepted in the same cycle goes to the skid register, and both reissue with the color of their own page number. A drain writes one half of one way, beside an access to the other half or in a slot without an owner. A forced drain keeps the slot free of other internal owners when the buffer holds ``DRAIN_THRESHOLD`` entries or when an invalidate, an eviction or a victim choice waits for an entry (S1). A drained entry stays matchable for one more cycle, and a store that meets it merges and makes it pending again (R4). Invalidates and eviction reads wait for the pending entries of their line or way (R3). The eviction read clears the victim's valid bit (S2). A miss waits until no eviction buffer holds its line (S3). An invalidate waits while a fill of its line holds received beats (S4). A store to a read-only line refills the same way (S5). Misses and accesses behind them park and are reissued in request order per line.
 
-Three decisions are made a cycle ahead from registers, as the Microarchitecture chapter describes them in sections Response queue and ready, Store buffer and Fill buffers.
+Three decisions are made a cycle ahead from registers, as the Microarchitecture chapter describes them in sections Response queue and ready, Store buffer and Fill buffers. The model follows all three, as the next three paragraphs describe.
 
-``ls_req_ready`` for the next cycle is computed from the state alone. A request is assumed in every cycle in which ``ls_req_ready`` is high, and it is counted as a store. The window (the accesses in S1, S2 and the held and skid registers, without reissues) plus the assumed request must stay below ``WINDOW``, the window plus the parked accesses plus the assumed request below ``INFLIGHT``, and the entries in use plus the stores in S1, S2 (counted both at the start and at the end of the cycle), the held and skid registers and the assumed request below ``ENTRIES``. A parked store is reissued only when that count plus one, taken in the cycle before, is below ``ENTRIES``. ``ls_req_ready`` also falls while an internal owner waits for a slot, unless only one waits and the next slot is free anyway.
+``ls_req_ready`` for the next cycle is computed from the state alone (``ready_q`` in ``l1d_pipe``). A request is assumed in every cycle in which ``ls_req_ready`` is high, and it is counted as a store. The window at the end of the cycle (the accesses in S1, S2 and the held and skid registers, without reissues) plus the assumed request must stay below ``WINDOW``. The parked accesses and the window, both taken at the start of the cycle, plus the assumed request must stay below ``INFLIGHT``, as ``park_count`` and ``win_count`` do in the RTL. An access that parks in the cycle is therefore counted once, in the window, and a reissued access that leaves the park list in the cycle still counts. The entries in use at the start of the cycle, drained entries included, plus the stores in S1, S2 (counted both at the start and at the end of the cycle), the held and skid registers and the assumed request must stay below ``ENTRIES``. A parked store is reissued only when that count plus one, taken in the cycle before, is below ``ENTRIES``. A store allocates an entry only when fewer than ``ENTRIES`` were in use at the start of the cycle, because the RTL takes a free entry from ``entry_valid``, in which a drained entry stays set for one more cycle. ``ls_req_ready`` also falls while an internal owner waits for a slot, unless only one waits and the next slot is free anyway.
 
-The drain of a cycle is chosen in the cycle before, once for each half that the next access may read. The choice is made from the entries pending at the start of that cycle, less the entry draining in it and the entry that the store in S2 matches. Needed entries come first, then entries of the other half. Between two candidates of one rank the choice is left open. In the drain cycle a window access selects the choice for its half, and in any other slot either choice may be taken. The drain then runs only when its half is free, and a replay or a fill write chosen for the slot cancels it. The forced-drain request is a register set from the state at the start of the cycle before.
+The drain of a cycle is chosen in the cycle before, once for each half that the next access may read (``pick_for`` in ``l1d_store_buffer``). The choice is made from the entries pending at the start of that cycle, less the entry draining in it and the entry that the store in S2 matches. Needed entries come first, then entries of the other half. Between two candidates of one rank the choice is left open. In the drain cycle a window access selects the choice for its half (``access_half``), and in any other slot either choice may be taken, because ``access_half`` then holds the half of whatever entry is at the issue pointer. The drain then runs only when its half is free, and a replay or a fill write chosen for the slot cancels it. The forced-drain request (``drain_force``) is a register set from the state at the start of the cycle before.
 
-A fill that is ready to write is given the slot of the next cycle only when ``ls_req_ready`` is low and no held, skid or new access is waiting. Until then it keeps the eviction read, the invalidate and the reissue out of the slot, which stays free for a drain. A replay can still take the chosen slot, and the fill is then chosen again.
+A fill that is ready to write is given the slot of the next cycle only when ``ls_req_ready`` is low and no held, skid or new access is waiting (``fill_write_slot``, set from ``next_slot_free``). Until then it keeps the eviction read, the invalidate and the reissue out of the slot, which stays free for a drain. A replay can still take the chosen slot, and the fill is then chosen again.
 
 The L2 side acts between cycles. It serves a read at any time, except while an invalidate of that line is in progress, sends the two beats at any time, takes writeback beats at any time, and sends an invalidate of a line it gave to the cache, only after the last beat of an earlier fill of that line. The victim of a miss is chosen in any cycle, among the ways without pending entries.
 
@@ -125,12 +140,12 @@ Tracking one byte is enough because the rules treat every line, half and byte al
 
 Rumur's own liveness check proved only about 600 states a second at this size, so the deadlock check uses the quiet core instead.
 
-The run was cut down to finish within five minutes, so the model leaves out the following. Line B is accessed only in half 0, only loads of line A half 0 come with a wrong color, and the L2 invalidates only line A. Predictor training and late page numbers are not modeled (a held or skid access always has its page number). BIST, resets, the sweep and the response queue are left out, and ``ls_resp_ready`` is always high, so the response counter plays no part in ``ls_req_ready``. The eviction read's store-buffer check is taken from the current cycle, not registered a cycle ahead as in the RTL. The model has one fill buffer, so the choice between two ready buffers is not checked here. With ``ENTRIES`` 3 and line B in half 0 only, the three half-lines of the model fit in the buffer together, so the overflow assertion can no longer fail in this model. The reservation is still reached through the cover of a full buffer and through the reissue room (P4), and the overflow of P2 is left to its bench case. Credits are not counted here (the message model covers them), and the L2 serves a read only when no invalidate of that line is in progress. The deadlock check finds states that cannot move, but not a cycle of states that never completes (a livelock). With the three registered decisions in place and wrong colors allowed on every access of line A, the run had explored 17 million states when it reached 300 seconds. With stores also kept to the right color, it passed with 8,026,700 states in 286 seconds, which leaves too little margin on a loaded machine.
+The run was cut down to finish within five minutes, so the model leaves out the following. Line B is accessed only in half 0, only loads of line A half 0 come with a wrong color, and the L2 invalidates only line A. Predictor training and late page numbers are not modeled (a held or skid access always has its page number). BIST, resets, the sweep and the response queue are left out, and ``ls_resp_ready`` is always high, so the response counter plays no part in ``ls_req_ready``. The eviction read's store-buffer check is taken from the current cycle, not registered a cycle ahead as in the RTL (``armed`` in ``l1d_l2_link``). An entry is needed in the model from the invalidate's lookup on, and whenever a fill waits for a victim while no way is free of pending entries, while the RTL marks it needed only while the eviction owner waits for its way (the victim of a fill, or the way that an invalidate removes) or after a miss has found no victim (``entry_urgent``). The RTL reissues only the access at the head of the park queue (``park_head``), while the model reissues the oldest eligible access, so a younger access of another line can pass a head that still waits, and blocking behind the head is not checked. The model has one fill buffer, so the choice between two ready buffers is not checked here. With ``ENTRIES`` 3 and line B in half 0 only, the three half-lines of the model fit in the buffer together, so the overflow assertion can no longer fail in this model. The reservation is still reached through the cover of a full buffer and through the reissue room (P4), and the overflow of P2 is left to its bench case. Credits are not counted here (the message model covers them), and the L2 serves a read only when no invalidate of that line is in progress. The deadlock check finds states that cannot move, but not a cycle of states that never completes (a livelock). With the three registered decisions in place and wrong colors allowed on every access of line A, the run had explored 17 million states when it reached 300 seconds. With stores also kept to the right color, it passed with 8,026,700 states in 286 seconds, which leaves too little margin on a loaded machine.
 
 Results
 -------
 
-The passing runs were made with ``make -C model THREADS=2`` and the failing ones with ``make -k -C model THREADS=2 broken``, with the build folder set by ``BUILD``. The message model did not change, so its two runs stand for both versions of the pipeline model. The first version decided ``ls_req_ready`` from the cycle's own request and chose the drain and the fill write in their own cycle.
+All runs below used Rumur 2025.02.02 from the Debian package ``rumur``, two verifier threads and the 2 GiB address-space limit, on a machine shared with other jobs. The passing runs were made with ``make -C model BUILD=<folder> THREADS=2`` and the failing ones with ``make -k -C model BUILD=<folder> broken``. The times are the verifier's own and leave out generation and compilation.
 
 .. list-table::
    :header-rows: 1
@@ -144,40 +159,61 @@ The passing runs were made with ``make -C model THREADS=2`` and the failing ones
    * - ``l2_link_credits1``
      - 114,347
      - 649,735
-     - 4
+     - 5
      - no error, all covers hit
    * - ``l2_link_credits2``
      - 195,519
      - 1,078,299
-     - 7
+     - 11
      - no error, all covers hit
    * - ``pipeline``
-     - 6,747,148
-     - 21,490,636
-     - 234
+     - 5,468,036
+     - 17,279,285
+     - 260
      - no error, all covers hit
    * - ``l2_link_no_s3``
-     - 5,740
-     - 25,218
+     - 3,837
+     - 15,538
      - 0
      - fails: read overtakes the writeback of its line
    * - ``pipeline_no_s3``
-     - 2,013,033
-     - 5,313,082
-     - 61
+     - 1,888,024
+     - 5,035,510
+     - 71
      - fails: read overtakes the writeback of its line
-   * - ``pipeline``, first version
+
+``make -C model`` took 5 min 11 s with compilation, and the broken target 1 min 33 s. With two threads the number of states explored before an error differs from run to run.
+
+The pipeline run is close to the time limit on this machine. Of four runs of the present model, three passed in 260, 278 and 294 seconds, and one was stopped by ``timeout`` after about 5,260,000 states, so ``make -C model`` failed that time. The runs of 278 and 294 seconds were made with ``LIMIT=900`` after the stopped run, and would have passed at 300 as well.
+
+The present pipeline model differs from the previous one in two points. The ``INFLIGHT`` bound on ``ls_req_ready`` took the parked accesses at the end of the cycle, which counted an access that parks in the cycle twice and a reissued access that leaves the park list not at all, and a store could allocate an entry that was being freed in the same cycle. The previous model was rerun for comparison with ``LIMIT=900``. With the default limit it was stopped after about 5,660,000 states, although an earlier run of it had passed in 234 seconds, so the times here are stretched by the load on the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 18 12 14
+
+   * - pipeline model
+     - states
+     - rules fired
+     - seconds
+     - result
+   * - present
+     - 5,468,036
+     - 17,279,285
+     - 260
+     - no error
+   * - previous, parked accesses taken at the end of the cycle
+     - 6,747,148
+     - 21,490,636
+     - 380
+     - no error
+   * - first version, ready, drain and fill write decided in their own cycle (earlier run)
      - 3,776,780
      - 13,286,199
      - 86
-     - no error, all covers hit
-   * - ``pipeline_no_s3``, first version
-     - 931,717
-     - 2,899,539
-     - 17
-     - fails: read overtakes the writeback of its line
+     - no error
 
-The run of the present pipeline model took 4 min 0 s with compilation, and ``make -k -C model broken`` 1 min 11 s. With the first version, ``make -C model`` took 1 min 55 s and the broken target 29 s. The pipeline run now uses 234 of the 300 seconds, which leaves little margin on a loaded machine. With two threads the number of states explored before an error differs from run to run.
+The message model did not change, and its two passing runs give the same counts as earlier runs. P5 was checked again on the present model with ``STARVE_LIMIT`` set to 12 by a ``sed`` patch in scratch, with the verifier run directly under the same threads and limits. It still fails with a needed store-buffer entry that never drains, after 5,381,441 states in 245 seconds.
 
 Findings
 --------

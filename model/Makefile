@@ -1,6 +1,7 @@
 BUILD ?= ../build/model
 THREADS ?= 2
 LIMIT ?= 300
+MEMORY ?= 2097152
 
 RUMUR ?= rumur
 CC ?= cc
@@ -46,12 +47,13 @@ $(BUILD)/%.c: $(BUILD)/%.m
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
-# the verifier exits non-zero on an error or a cover not hit, and timeout
-# ends a run past LIMIT seconds; a failure prints the rules of the trace
+# the verifier exits non-zero on an error or a cover not hit, timeout ends a
+# run past LIMIT seconds, and ulimit caps its address space at MEMORY KiB;
+# a failure prints the rules of the trace
 $(BUILD)/%.pass: $(BUILD)/%.bin
 	@rm -f $@
 	@echo "run $*"
-	@timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || { \
+	@ulimit -v $(MEMORY) && timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1 || { \
 	  status=$$?; \
 	  sed -n '/error trace for/{n;n;p;}' $(BUILD)/$*.log; \
 	  grep -E '^Rule ' $(BUILD)/$*.log; \

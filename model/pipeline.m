@@ -534,6 +534,7 @@ var
   used: 0..4;
   stored: boolean;
   window: 0..4;
+  parked_before: 0..INFLIGHT;
   assumed: 0..1;
   claim: 0..12;
   ready_next: boolean;
@@ -573,6 +574,7 @@ begin
   used := 4 - Count(Free);
   stored := IsStore(s2.valid, s2.access);
   window := WindowCount();
+  parked_before := parked_count;
 
   -- the drain chosen in the cycle before runs beside an access to the other
   -- half or in a slot without an owner; a replay or a chosen fill write cancels it
@@ -596,7 +598,7 @@ begin
   endif;
   if force & !drain then owners := owners + 1; endif;
   fill_free := !fill.busy;
-  room := Count(Pending) < ENTRIES;
+  room := used < ENTRIES;
   before := entry;
   undefine next_s2;
   next_s2.valid := false;
@@ -855,7 +857,7 @@ begin
   next_free := !ready & !s1.valid & !held.valid & !skid.valid;
   announce := owners > 0 & !(next_free & owners = 1);
   ready_next := WindowCount() + assumed < WINDOW
-    & parked_count + window + assumed < INFLIGHT
+    & parked_before + window + assumed < INFLIGHT
     & claim < ENTRIES
     & !announce;
   reissue_room := claim + 1 < ENTRIES;
