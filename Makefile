@@ -51,7 +51,7 @@ STAGE_IN_5_cts := $(BUILD)/4_place.odb flow/cts.tcl flow/scan.tcl $(LATE)
 STAGE_IN_6_1_grt := $(BUILD)/5_cts.odb flow/grt.tcl $(LATE)
 STAGE_IN_6_route := $(BUILD)/6_1_grt.odb flow/route.tcl $(LATE)
 STAGE_IN_6_2_eco := $(BUILD)/6_route.odb flow/eco.tcl $(LATE)
-STAGE_IN_6_3_patch := $(BUILD)/6_2_eco.odb flow/patch.tcl flow/patch_route.py $(LATE)
+STAGE_IN_6_3_patch := $(BUILD)/6_2_eco.odb flow/patch.tcl flow/patch_route.py flow/patch_check.py $(LATE)
 STAGES := 1_synth 2_floorplan 3_pdn 4_1_gplace 4_place 5_cts 6_1_grt 6_route 6_2_eco 6_3_patch
 
 .PHONY: FORCE
@@ -121,8 +121,10 @@ $(BUILD)/6_3_patch_grt.odb: $(BUILD)/6_3_patch_before.spef
 	$(OPENROAD) -log $(LOGS)/6_3_patch.log flow/patch.tcl
 
 # The route runs in rounds, each an OpenROAD run of its own (see
-# flow/patch_route.py): exit status 3 asks for another round with more nets
-# released, 4 for the last round, which runs the router to its own end.
+# flow/patch_route.py), and the router's checker then reads each round's
+# output around the rerouted nets (flow/patch_check.py). Exit status 3 asks
+# for another round with more nets released, 4 for the last round, which
+# runs the router to its own end.
 $(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
 	rm -f $@ $(BUILD)/6_3_patch_release.txt
 	round=1; while true; do \
@@ -131,6 +133,14 @@ $(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
 	  openroad -exit -no_init -python flow/patch_route.py > $(LOGS)/6_3_patch_route_$$round.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(patch route|WARNING: detailed|ERROR)' $(LOGS)/6_3_patch_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then \
+	    PATCH_ROUND=$$round PATCH_RELEASE=$(BUILD)/6_3_patch_release.txt IN_DB=$@ REPORTS=$(REPORTS) \
+	    PATCH_NETS=$(BUILD)/6_3_patch_nets.tcl \
+	    openroad -exit -no_init -python flow/patch_check.py > $(LOGS)/6_3_patch_check_$$round.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(patch check|ERROR)' $(LOGS)/6_3_patch_check_$$round.log; \
+	    [ $$status -eq 0 ] || rm -f $@; \
+	  fi; \
 	  case $$status in \
 	    0) break ;; \
 	    3) round=$$((round + 1)) ;; \
@@ -139,10 +149,17 @@ $(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
 	  esac; \
 	done; test -f $@
 
-$(BUILD)/6_3_patch.odb: $(BUILD)/6_3_patch_routed.odb
-	PATCH_STEP=report IN_DB=$< SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
+# leaf buffers behind rerouted tree nets to SLVT, then the reports
+$(BUILD)/6_3_patch_swaps.tcl: $(BUILD)/6_3_patch_routed.odb
+	PATCH_STEP=skew IN_DB=$< PATCH_SWAPS=$@ SDC=$(SDC) REPORTS=$(REPORTS) \
+	$(OPENROAD) -log $(LOGS)/6_3_patch_skew.log flow/patch.tcl
+
+$(BUILD)/6_3_patch.odb: $(BUILD)/6_3_patch_swaps.tcl
+	PATCH_STEP=apply IN_DB=$(BUILD)/6_3_patch_routed.odb PATCH_SWAPS=$< OUT_DB=$(BUILD)/6_3_patch_swapped.odb \
+	REPORTS=$(REPORTS) $(OPENROAD) -log $(LOGS)/6_3_patch_apply.log flow/patch.tcl
+	PATCH_STEP=report IN_DB=$(BUILD)/6_3_patch_swapped.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(REPORTS) \
 	$(OPENROAD) -log $(LOGS)/6_3_patch_report.log flow/patch.tcl
-	cp $< $@
+	cp $(BUILD)/6_3_patch_swapped.odb $@
 
 check-floorplan: $(BUILD)/4_1_gplace.odb
 	IN_DB=$(BUILD)/4_1_gplace.odb $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -161,7 +161,7 @@ The L2 may hold a read to a line that it is invalidating elsewhere. The eviction
 Timing model
 ------------
 
-Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on the inputs. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The chip must therefore apply its own driver and load to the block's ports. The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and each view's parasitics come from an extraction of the final layout in the same run.
+Each Liberty view is written by its own timer run with one corner loaded, from the functional constraints without the driving cell on the inputs. With several corners loaded every view would get the slow clock-to-output, and with the driver every arc would include its delay (25 ps). The chip must therefore apply its own driver and load to the block's ports. The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and each view's parasitics come from an extraction of the final layout in the same run. That extraction counts no via resistance (see the SPEF row below), so the model's port arcs are slightly fast against sign-off's parasitics.
 
 The macro arcs in every corner come from the kit's single typical view with a 10% derate, so the timing model is an estimate at the macros, and so is every path of the block that starts or ends at a macro. The model contains the port arcs and the clock insertion delay but not the paths inside the block, so a flat run with the block's netlist and SPEF is the check of the block in its chip.
 
@@ -191,7 +191,7 @@ Hand-off views
      - final netlist after routing and ECOs, without taps and fill
    * - SPEF
      - ``l1d_SS.spef``, ``l1d_FF.spef``
-     - parasitics of the final layout, equal at both corners because the kit has one set of extraction rules
+     - parasitics of the final layout, equal at both corners because the kit has one set of extraction rules. The vias have no resistance in them, because the kit's technology LEF gives the cut layers none, while sign-off's extraction counts the platform's via resistances (6.3 to 17.2 ohm a cut)
    * - SDC
      - ``l1d_func.sdc``, ``l1d_shift.sdc``
      - the block's constraints by mode, written by the timer from the final layout, with the port delays anchored to the final tree

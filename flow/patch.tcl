@@ -49,8 +49,8 @@ source flow/late.tcl
 set reports_dir $reports
 set step_times {}
 set patch_step $::env(PATCH_STEP)
-if {$patch_step ni {extract repair report}} {
-  error "PATCH_STEP must be extract, repair or report, not $patch_step"
+if {$patch_step ni {extract repair skew apply report}} {
+  error "PATCH_STEP must be extract, repair, skew, apply or report, not $patch_step"
 }
 # the nets left to the detailed router
 set nets_file $build_dir/6_3_patch_nets.tcl
@@ -103,11 +103,16 @@ proc cell_table {} {
   }
   return $table
 }
+# A cell that only changes threshold flavour keeps its footprint and pins,
+# so the flavour is left out of the master's name here. Run 13 rerouted the
+# long nets of three swapped cells, and most corner-spacing markers that
+# sign-off found after its route lay on them.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[$inst getLocation]:[$inst getOrient]:[[$inst getMaster] getName]
+    set footprint [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[$inst getLocation]:[$inst getOrient]:$footprint
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -312,6 +317,108 @@ write_step_times $reports_dir/6_3_patch_repair_times.txt
 }
 
 # the route step is flow/patch_route.py, run by openroad -python
+
+# Leaf buffers behind rerouted tree nets. The route may lengthen the delay of
+# an upper tree net that it reroutes: in run 13, clknet_5_13__leaf_clk_regs,
+# rerouted for the buffer at s3_half/CLK, put the three beat_count flops
+# behind clkbuf_leaf_343_clk_regs 12.4 ps later, and the skew at SS rose
+# from 72.5 to 85.4 ps. Here the buffer that drives a clk sink later than the
+# earliest one plus skew_target goes to its SLVT twin, which has the same
+# footprint and needs no new wire; the swaps go to a fresh copy (apply step).
+if {$patch_step eq "skew"} {
+set skew_target 75.0
+set ::clock_tree_built 1
+read_libraries
+read_db $in_db
+set_cut_resistances
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef $build_dir/6_3_patch_skew.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+read_patch_constraints
+
+proc clk_arrivals {} {
+  set rows {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      error "clk sink [get_full_name $pin] has no arrival"
+    }
+    lappend rows [list $arrival $pin]
+  }
+  return [lsort -real -index 0 $rows]
+}
+proc spread {rows} {
+  return [format %.1f [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]]
+}
+
+set channel [open $reports_dir/6_3_patch.txt a]
+set rows [clk_arrivals]
+set slacks_before [worst_slacks]
+puts $channel "skew step: clk sinks [llength $rows], earliest [format %.1f [lindex $rows 0 0]] ps, latest\
+  [format %.1f [lindex $rows end 0]] ps, skew [spread $rows] ps at SS, target $skew_target ps"
+set swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  set earliest [lindex $rows 0 0]
+  set drivers [dict create]
+  foreach row $rows {
+    lassign $row arrival pin
+    if {$arrival <= $earliest + $skew_target} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set twin [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+    if {[regexp {^BUF} $master] && $twin ne $master && [get_lib_cells -quiet */$twin] ne ""} {
+      dict set drivers [get_full_name $inst] [list $master $twin]
+    }
+  }
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  dict for {name masters} $drivers {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
+    lappend swaps [list $name [lindex $masters 1]]
+    puts $channel "  round $round: $name [lindex $masters 0] -> [lindex $masters 1]"
+  }
+  set rows [clk_arrivals]
+}
+set slacks_after [worst_slacks]
+puts $channel "skew step: after [llength $swaps] swaps, latest [format %.1f [lindex $rows end 0]] ps,\
+  skew [spread $rows] ps at SS; slack before $slacks_before, after $slacks_after"
+# a swap that costs slack below zero is not taken
+foreach {corner setup hold} $slacks_after {- setup_before hold_before} $slacks_before {
+  if {($setup < 0 && $setup < $setup_before) || ($hold < 0 && $hold < $hold_before)} {
+    puts $channel "skew step: the swaps cost slack at $corner, none is taken"
+    set swaps {}
+  }
+}
+close $channel
+set channel [open $::env(PATCH_SWAPS) w]
+puts $channel "# written by flow/patch.tcl (skew step)"
+puts $channel [list set swaps $swaps]
+close $channel
+}
+
+if {$patch_step eq "apply"} {
+read_db $in_db
+source $::env(PATCH_SWAPS)
+set block [ord::get_db_block]
+foreach swap $swaps {
+  lassign $swap name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "apply: no cell $name or master $master_name"
+  }
+  $inst swapMaster $master
+}
+write_db $out_db
+}
 
 if {$patch_step eq "report"} {
 set ::clock_tree_built 1

@@ -168,7 +168,7 @@ last_round = 4
 round_index = int(os.environ["PATCH_ROUND"])
 release_file = os.environ["PATCH_RELEASE"]
 released = []
-if round_index > 1:
+if round_index > 1 and os.path.exists(release_file):
     with open(release_file) as lines:
         released = [line.strip() for line in lines if line.strip()]
 if not 1 <= round_index <= last_round:
