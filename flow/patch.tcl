@@ -104,9 +104,9 @@ proc cell_table {} {
   return $table
 }
 # A cell that only changes threshold flavour keeps its footprint and pins,
-# so the flavour is left out of the master's name here. Run 13 rerouted the
-# long nets of three swapped cells, and most corner-spacing markers that
-# sign-off found after its route lay on them.
+# so the flavour is left out of the master's name here. The global router's
+# incremental mode still drops the wires of such a cell's nets, and the
+# route step then routes them as well.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

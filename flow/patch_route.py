@@ -247,8 +247,11 @@ for net in block.getNets():
             fail(f"changed net {name} still has wires")
         continue
     if wire is None:
+        # the global router's incremental mode drops the wires of the nets
+        # of a resized cell, even one that keeps its footprint
         if net.getITermCount() + net.getBTermCount() > 1:
             unrouted_others.append(name)
+            changed.add(name)
         continue
     if name in released:
         # routed again, with guides along its wires and over its pins: the
@@ -276,8 +279,10 @@ for net in block.getNets():
     counts["vias"] += len(vias)
     counts["patches"] += len(patches)
 hold_time = time.time() - start
+# the check step reads the release list for the nets that it boxes
 if unrouted_others:
-    fail(f"{len(unrouted_others)} unchanged nets have no wires, e.g. {unrouted_others[:5]}")
+    with open(release_file, "a") as lines:
+        lines.writelines(f"{name}\n" for name in unrouted_others if name not in released)
 missing = [name for name in released if block.findNet(name) is None]
 if missing:
     fail(f"released nets not in the database: {missing[:5]}")
@@ -319,7 +324,8 @@ report.write(
     f"route step (flow/patch_route.py), round {round_index}:\n"
     f"  nets held as special wires: {held} (segments {counts['segments']}, vias {counts['vias']}, "
     f"patches {counts['patches']}), in {hold_time:.0f} s\n"
-    f"  nets routed: {len(changed)} changed and {len(released)} released {released}\n"
+    f"  nets routed: {len(changed)} changed ({len(unrouted_others)} of them without wires, though not listed) "
+    f"and {len(released)} released {released}\n"
     f"  detailed route on {threads} threads, {end_iteration} iterations at most: {route_time / 60:.1f} minutes, "
     f"violations {violations}\n"
     f"  held nets that the markers name: {len(to_release)} {to_release}\n"
@@ -339,7 +345,7 @@ if violations and round_index < last_round:
 
 # the rerouted nets' wires go to the output copy; the held nets there were
 # never touched
-rerouted = sorted(changed) + released
+rerouted = sorted(changed | set(released))
 unrouted = []
 copied = 0
 for name in rerouted:
