@@ -136,3 +136,13 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass
      - 9,696
      - 12-eco-timing.rst
+   * - 13
+     - run 12's layout; ECO stage with new cells (``s3_half/CLK`` buffered, 3 cells resized), 16 nets routed with every other net held
+     - full sign-off of the patched layout (SIGNOFF FAIL: routing and drc on 22 corner-spacing markers; own skew check 85.4 ps; clocks passes)
+     - +7.9 (sign-off)
+     - 0
+     - +4.2 at FF, +7.0 at SS (sign-off)
+     - 22 corner-spacing markers (sign-off's routing check)
+     - sign-off's drc and routing fail, LVS passes
+     - 9,696
+     - 13-patch-route.rst

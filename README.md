@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 10; run 12 swaps thresholds only and keeps every wire](runs/10-closure/layout-routed-small.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route; its route converged to no marker in eight iterations (3:15 hours on 12 threads). Run 12 (runs/12-eco-timing.rst) gave the threshold-swap ECO stage sign-off's timing view and signed off that layout with `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 546feb2: SIGNOFF OPEN, 26 checks pass, slack among them (setup +5.4 ps at SS, hold +4.2 ps at FF), with DRC, LVS, routing, IR and power, and every own check passes, skew included. One check stays open: clocks, on one clock pin (`s3_half/CLK`, 80.2 ps of slew at TT against 60 ps). Its fix, a buffer from the ECO stage with new cells (`make patch`), has not been routed: the router's incremental passes take about 40 minutes each over the whole die, and the run stopped at DRT-1231 after 1:23 hours.
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route; its route converged to no marker in eight iterations (3:15 hours on 12 threads). Run 12 (runs/12-eco-timing.rst) gave the threshold-swap ECO stage sign-off's timing view and signed off that layout with `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 546feb2: SIGNOFF OPEN, 26 checks pass, slack among them (setup +5.4 ps at SS, hold +4.2 ps at FF), with DRC, LVS, routing, IR and power, and every own check passes, skew included. One check stays open: clocks, on one clock pin (`s3_half/CLK`, 80.2 ps of slew at TT against 60 ps). Its fix, a buffer from the ECO stage with new cells (`make patch`), is now routed in minutes with every other net held (run 13, runs/13-patch-route.rst), but that layout's full sign-off at commit 9644e8c ended in SIGNOFF FAIL on 22 corner-spacing markers and the own skew check (85.4 ps), while clocks passed. The stage's fixes for both have not had a full sign-off yet, so run 12's layout stays the default.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
 | `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage (threshold swaps on the routed database, timed as sign-off times it, no new wires), fill and GDS |
-| `make patch` | the ECO stage with new and resized cells and an incremental route (6_3_patch.odb), in four OpenROAD runs; not yet routed to the end, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
+| `make patch` | the ECO stage with new and resized cells (6_3_patch.odb): repair, a route of the changed nets with every other net held, a check of each round, SLVT swaps of late leaf buffers and reports; not yet signed off, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
 | `make views` | the layout and timing views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the activity view and the IR maps and hot-spot lists per rail, from the tables of the full sign-off run (`make signoff` runs it) |
 | `make bench` | the 26 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
@@ -82,14 +82,14 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing converges on the frozen outline: run 10's route left 26,109, 3,941, 2,430, 64, 13, 2, 2 and 0 markers in its eight iterations, in 3:15 hours on 12 threads with a peak of 39.2 GB. Each iteration took about twice run 09's time and CPU time, and the cause was not found. A global-route trial that keeps more of M2 and M3 spare (runs/10-closure.rst) is the first change to try for route time, and is not yet in the flow.
-- The ECO stage with new cells (`make patch`, flow/patch.tcl) is the fix for the open clocks item: it buffers `s3_half/CLK`. Run 11's route of it had not ended because the stage wrote its database after an extraction, which rewrites the wires (58,911 of 58,930 nets changed). Run 12 split the stage into four OpenROAD runs, and its route then made two incremental passes over the whole die (3,239 and 2,750 markers, 38.5 minutes each, 39.3 GB at most) and stopped at DRT-1231 on a pin of an untouched flop in the third (runs/12-eco-timing.rst). The stage now reads the pin from the router's log and removes that net's wires before it routes again, which has not been run. Each such retry costs about 80 minutes here. The 919 M1 and about 1,800 M2 spacing markers that the incremental passes left were not located.
+- The ECO stage with new cells (`make patch`) is the fix for the open clocks item: it buffers `s3_half/CLK`. Its route now holds every net that the repair did not change as special wires in a scratch copy and routes the rest in rounds of a few minutes each (flow/patch_route.py), where the router's own incremental mode had reworked the whole die for 80 minutes and stopped at DRT-1231 (runs/12-eco-timing.rst). Run 13 (runs/13-patch-route.rst) routed it to no marker in three rounds and 17.9 minutes, and its full sign-off at commit 9644e8c passed clocks and slack but failed routing and drc on 22 corner-spacing markers between rerouted and held nets, which the router does not check against special wires, and the own skew check at 85.4 ps, because the rerouted upper tree net made one leaf 12.4 ps later. The stage now checks each round's output with the router's checker around the rerouted nets and releases the held nets that the markers name (flow/patch_check.py), and moves leaf buffers that arrive too late to SLVT (on run 13's layout: one swap, 73.5 ps). These fixes have not had a full sign-off, so fill and GDS still start from the threshold-swap ECO stage unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given.
 - Core-domain skew meets its limit on run 10's routed layout (73.1 ps at SS). Nine changes to the branch balance and the tree builder's settings were tried before that from one placed database (runs/10-closure.rst, section Clock tree), and none narrowed the spread of about 55 ps that the builder leaves within gated and within ungated branches, so the margin is 7 ps. The macro hookup misses its 20 ps lead by up to 45 ps, because no tree net of the wanted arrival lies within 100 um of some macros, and the tag macros clocked after their drivers carry the hold misses at FF.
 - One clock pin, `s3_half/CLK`, slews at 80.2 ps at TT against 60 ps on run 12's layout: the flop hangs on the upper tree net `clknet_5_13__leaf_clk_regs`, and the tree stage buffers such flops only over 80 ps at SS by placement estimates. The tree and global-route stages still take the port budgets' reference register before they read parasitics, which put it 13.6 ps early on run 10 and hid the setup miss on `ls_req_pc` until sign-off (runs/11-patch.rst). The ECO stage now takes it after the extraction, as sign-off does, and closed setup and hold with 27 SLVT and 6 RVT swaps. Changing the earlier stages redoes the tree and the route, and is left for the next full rebuild.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - Release 1.0 is not declared, because the block is not signed off. IR, power and the activity view have run on run 12's layout (drop 1.39% on VDD and 1.42% on VSS against 2.4%, estimates). The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.5 mW) leaves out 4.58 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - Items that fail today are listed in signoff/pending with their figures.
 - Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its terms is left out. `+test=p2_terms` leaves no entry of slack and fails on a copy without the entries in use, without the store in S2, without the window's stores (as a whole and entry by entry) and with the request of the next cycle left out. Two terms are still shown by no sequence: the assumed request of the current cycle, whose copy loses no store and fails only on the probe's count, and the reissued store, which the run never parks. invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 26 runs in 34.8 s at a load average of about 13.
-- The pipeline model follows the RTL's registered ready, drain choice and fill choice and passes in 234 of the 300 s allowed. At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
+- The pipeline model follows the RTL's registered ready, drain choice and fill choice. It now takes the parked accesses and the free store-buffer entries at the start of the cycle, as the RTL does, and passed in 260 of the 300 s allowed, but one of four runs on a loaded machine reached the limit (Protocol models chapter, section Results). At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
 - Three mutants in the 'all' draw survive sign-off's mutant check, which runs the first twelve bench runs with sign-off's own macro models (Verification chapter, section Mutants). A BIST comparator stuck at 'no mismatch' changes nothing while every macro works. `+test=bist_fault` plants a stuck cell in each of the bench's own macro models in turn and fails on that mutant, but it cannot run on sign-off's models, which take no fault. The Registers section of the Interface chapter now states what the RTL does with INJECT: it inverts the check of every BIST read of its macro (FAIL collects the comparison XORed with INJECT). An inverted clock at one set's replacement-state clock gate loads the same value half a cycle early, and every read in that cycle takes the bypass, so no sequence changes the victim. Store-buffer entry 3 left out of the drain choice changes only the drain timing, which the interface leaves free. `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
 - The reference model starts the predictor cleared after every core reset, and `+test=predictor_reset` checks the sweep's clear of the predictor.
 
