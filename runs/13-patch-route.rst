@@ -143,6 +143,8 @@ Three changes to the stage follow from this run (commits a7d51b1 and 3055638), a
 - A skew step times the routed layout at SS and moves each buffer that drives a clk sink later than the earliest sink plus 75 ps to its SLVT twin, which needs no new wire, in a fresh copy of the database. On this run's layout it swapped ``clkbuf_leaf_343_clk_regs`` alone: the latest sink moved from 483.3 to 471.4 ps and the skew from 85.4 to 73.5 ps, with the worst setup and hold unchanged (SS +7.9 and +7.3 ps, FF +4.2 ps of hold).
 - The repair no longer counts a cell that only changes flavour as a change of its nets. The global router's incremental mode still dropped the wires of those nets (nine, among them ``net7245``, ``net8034`` and ``net8792``), so the route step routes every net that it finds without wires as well.
 
+The stage with these fixes then ran once on run 12's layout (``make build/l1d/6_3_patch.odb`` at commit 3055638). The repair gave the same cells as before and listed 4 nets; the route step found the 9 nets without wires and routed 13. Rounds 1 to 3 went as in run 13 (5, then 2, then 0 markers from the router), and the check of round 3 found the same 27 markers, which released 22 more held nets. The last round, with 34 released nets, did not converge: its markers went 580, 71, 72, 16 and then stayed between 11 and 23 (11 at iteration 40, all on M2: 2 spacing, 3 shorts, 6 end-of-line keep-outs) up to its 43rd iteration, 21 minutes in, when the run was stopped. No skew step or report ran, and the stage has no database from it. Releasing every held net that a marker names widens the route at each round, and at the read-data wires of ``u_data_w2_h1`` and ``u_data_w3_h1`` the released nets crowd each other; a route that keeps the flavour-swapped cells' wires instead of letting the global router drop them would avoid most of these nets in the first place.
+
 Stage reuse and an empty build/
 -------------------------------
 
@@ -152,7 +154,7 @@ What this leaves
 ----------------
 
 - The figures come from stages reused by their stamps, not from one make from an empty build/. Run 10 built everything up to the route from empty with the same scripts, and the tree stage does not repeat exactly (above).
-- The fixed stage (check rounds and skew step) has not had a full sign-off, so fill and GDS still start from run 12's layout by default.
+- The fixed stage has not produced a routed database: its last round did not converge (above). Fill and GDS still start from run 12's layout by default, with clocks open.
 - The tree and global-route stages still read the SDC before their parasitics. Only the ECO stages take the reference register as sign-off does.
 - The route step relies on three workarounds of the installed router (above). A later router that keeps held special nets' regular wires, or routes only changed nets on a routed database, would make them unnecessary.
 - The hold margin at FF is 4.2 ps. Flat timing at a top may read a block's hold some picoseconds worse than the block alone, which integration must allow for.

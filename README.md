@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 10; run 12 swaps thresholds only and keeps every wire](runs/10-closure/layout-routed-small.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route; its route converged to no marker in eight iterations (3:15 hours on 12 threads). Run 12 (runs/12-eco-timing.rst) gave the threshold-swap ECO stage sign-off's timing view and signed off that layout with `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 546feb2: SIGNOFF OPEN, 26 checks pass, slack among them (setup +5.4 ps at SS, hold +4.2 ps at FF), with DRC, LVS, routing, IR and power, and every own check passes, skew included. One check stays open: clocks, on one clock pin (`s3_half/CLK`, 80.2 ps of slew at TT against 60 ps). Its fix, a buffer from the ECO stage with new cells (`make patch`), is now routed in minutes with every other net held (run 13, runs/13-patch-route.rst), but that layout's full sign-off at commit 9644e8c ended in SIGNOFF FAIL on 22 corner-spacing markers and the own skew check (85.4 ps), while clocks passed. The stage's fixes for both have not had a full sign-off yet, so run 12's layout stays the default.
+The block is **not signed off**, and release 1.0 is not declared. The RTL is frozen at full size (see RTL freeze below). Run 10 (runs/10-closure.rst) built the frozen outline of 287.4 x 229.92 um from an empty build/ through detailed route; its route converged to no marker in eight iterations (3:15 hours on 12 threads). Run 12 (runs/12-eco-timing.rst) gave the threshold-swap ECO stage sign-off's timing view and signed off that layout with `make signoff SIGNOFF_ARGS=--record` from a clean clone at commit 546feb2: SIGNOFF OPEN, 26 checks pass, slack among them (setup +5.4 ps at SS, hold +4.2 ps at FF), with DRC, LVS, routing, IR and power, and every own check passes, skew included. One check stays open: clocks, on one clock pin (`s3_half/CLK`, 80.2 ps of slew at TT against 60 ps). Its fix, a buffer from the ECO stage with new cells (`make patch`), is now routed in minutes with every other net held (run 13, runs/13-patch-route.rst), but that layout's full sign-off at commit 9644e8c ended in SIGNOFF FAIL on 22 corner-spacing markers and the own skew check (85.4 ps), while clocks passed. With the stage's fixes for both, its next route did not converge, so run 12's layout stays the default.
 
 ## Targets and results
 
@@ -82,7 +82,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Detailed routing converges on the frozen outline: run 10's route left 26,109, 3,941, 2,430, 64, 13, 2, 2 and 0 markers in its eight iterations, in 3:15 hours on 12 threads with a peak of 39.2 GB. Each iteration took about twice run 09's time and CPU time, and the cause was not found. A global-route trial that keeps more of M2 and M3 spare (runs/10-closure.rst) is the first change to try for route time, and is not yet in the flow.
-- The ECO stage with new cells (`make patch`) is the fix for the open clocks item: it buffers `s3_half/CLK`. Its route now holds every net that the repair did not change as special wires in a scratch copy and routes the rest in rounds of a few minutes each (flow/patch_route.py), where the router's own incremental mode had reworked the whole die for 80 minutes and stopped at DRT-1231 (runs/12-eco-timing.rst). Run 13 (runs/13-patch-route.rst) routed it to no marker in three rounds and 17.9 minutes, and its full sign-off at commit 9644e8c passed clocks and slack but failed routing and drc on 22 corner-spacing markers between rerouted and held nets, which the router does not check against special wires, and the own skew check at 85.4 ps, because the rerouted upper tree net made one leaf 12.4 ps later. The stage now checks each round's output with the router's checker around the rerouted nets and releases the held nets that the markers name (flow/patch_check.py), and moves leaf buffers that arrive too late to SLVT (on run 13's layout: one swap, 73.5 ps). These fixes have not had a full sign-off, so fill and GDS still start from the threshold-swap ECO stage unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given.
+- The ECO stage with new cells (`make patch`) is the fix for the open clocks item: it buffers `s3_half/CLK`. Its route now holds every net that the repair did not change as special wires in a scratch copy and routes the rest in rounds of a few minutes each (flow/patch_route.py), where the router's own incremental mode had reworked the whole die for 80 minutes and stopped at DRT-1231 (runs/12-eco-timing.rst). Run 13 (runs/13-patch-route.rst) routed it to no marker in three rounds and 17.9 minutes, and its full sign-off at commit 9644e8c passed clocks and slack but failed routing and drc on 22 corner-spacing markers between rerouted and held nets, which the router does not check against special wires, and the own skew check at 85.4 ps, because the rerouted upper tree net made one leaf 12.4 ps later. The stage now checks each round's output with the router's checker around the rerouted nets and releases the held nets that the markers name (flow/patch_check.py), and moves leaf buffers that arrive too late to SLVT (on run 13's layout: one swap, 73.5 ps). With these fixes the stage's first run did not converge: the check released 22 more held nets, and the last round with 34 released nets stayed at 11 to 23 M2 markers for 43 iterations and was stopped. The global router's incremental mode drops the wires of every net on a resized cell, even one that keeps its footprint, and keeping those wires is the next change to try. Fill and GDS still start from the threshold-swap ECO stage unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given.
 - Core-domain skew meets its limit on run 10's routed layout (73.1 ps at SS). Nine changes to the branch balance and the tree builder's settings were tried before that from one placed database (runs/10-closure.rst, section Clock tree), and none narrowed the spread of about 55 ps that the builder leaves within gated and within ungated branches, so the margin is 7 ps. The macro hookup misses its 20 ps lead by up to 45 ps, because no tree net of the wanted arrival lies within 100 um of some macros, and the tag macros clocked after their drivers carry the hold misses at FF.
 - One clock pin, `s3_half/CLK`, slews at 80.2 ps at TT against 60 ps on run 12's layout: the flop hangs on the upper tree net `clknet_5_13__leaf_clk_regs`, and the tree stage buffers such flops only over 80 ps at SS by placement estimates. The tree and global-route stages still take the port budgets' reference register before they read parasitics, which put it 13.6 ps early on run 10 and hid the setup miss on `ls_req_pc` until sign-off (runs/11-patch.rst). The ECO stage now takes it after the extraction, as sign-off does, and closed setup and hold with 27 SLVT and 6 RVT swaps. Changing the earlier stages redoes the tree and the route, and is left for the next full rebuild.
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
