@@ -135,36 +135,188 @@ step balance_legalize {
 }
 
 # flops on the trunk
-# The tree builder hangs a few flops straight on upper tree nets, whose slew
-# at the flop (over 100 ps at the slow corner) breaks the clock slew limit.
-# Each flop whose clock pin slews more than 80 ps at the slow corner gets a
-# BUFx2 of its own in front of the pin, which also brings its arrival from
-# the trunk's towards the leaves'.
+# The tree builder hangs a few flops on upper tree nets, or behind the wire
+# buffers of a long upper net, where the slew at the flop breaks the clock
+# slew limit. Run 10 gave each flop over 80 ps at the slow corner a BUFx2 of
+# its own, which left s3_half/CLK on the upper net clknet_5_13__leaf_clk_regs
+# (86.8 ps at SS and 80.2 ps at TT once routed, limit 60) and put such flops
+# behind long wires about 30 ps after the leaves. So a flop counts as on the
+# trunk when its net drives a builder buffer (clkbuf_*) or its clock pin slews
+# over 60 ps here. It moves to the nearest ungated leaf net within 40 um that
+# arrives within 20 ps of the flops' median (the leaf nets in front of
+# the clock gates arrive about 100 ps earlier), and any other gets the BUFx2.
+set trunk_slew_limit 60
 estimate_parasitics -placement
 set trunk_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set trunk_count 0
+
+proc on_trunk {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    set driven [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$driven getMaster] getName]]
+        && [string match clkbuf_* [$driven getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ungated leaf and upper nets of clk, from the root through buffers only
+set leaf_nets {}
+set upper_nets {}
+set frontier [list [$block findNet clk]]
+while {$frontier ne {}} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net eq "NULL"} {
+        continue
+      }
+      lappend next $output_net
+      set entry [list $output_net [[$inst findITerm Y] getAvgXY] [$inst getName]/Y]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaf_nets $entry
+      } elseif {![string match clkdelay* [$inst getName]]} {
+        lappend upper_nets $entry
+      }
+    }
+  }
+  set frontier $next
+}
+set leaf_names [lmap entry $leaf_nets { [lindex $entry 0] getName }]
+
+proc ungated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[$net getName] eq "clk"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc nearest_leaf_net {inst} {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set best ""
+  set best_distance [ord::microns_to_dbu 40]
+  foreach entry $::leaf_nets {
+    lassign $entry net location pin
+    lassign $location found net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$distance < $best_distance && abs($arrival - $::flop_median) < 20.0} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  return $best
+}
+
+# Far from every such leaf net, the buffer takes its clock from the ungated
+# net within 100 um whose arrival lies closest to the flops' median less the
+# buffer and its wire (40 ps), instead of the long wire the flop hung on.
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {![[$inst getMaster] isBlock] && $clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"
+      && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend flop_arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+}
+set flop_arrivals [lsort -real $flop_arrivals]
+set flop_median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+set upper_target [expr {$flop_median - 40.0}]
+puts [format "flops %d, median clock arrival %.1f ps" [llength $flop_arrivals] $flop_median]
+proc upper_source {inst} {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  set best ""
+  set best_miss 1e9
+  foreach entry [concat $::upper_nets $::leaf_nets] {
+    lassign $entry net location pin
+    lassign $location found net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > [ord::microns_to_dbu 100]} {
+      continue
+    }
+    set miss [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $::upper_target)}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set best $net
+    }
+  }
+  return $best
+}
+
+set trunk_flops {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"
       || [string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= 80} {
+  if {[[$clock_pin getNet] getName] in $leaf_names} {
     continue
   }
-  set source [$clock_pin getNet]
-  set name clkbuf_trunk_[incr trunk_count]
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  $clock_pin disconnect
-  $clock_pin connect $net
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $source
+  set slew [get_property [get_pins [$inst getName]/CLK] slew_max_rise]
+  if {[on_trunk $inst]} {
+    lappend trunk_flops [list $inst $slew "net drives a clock buffer"]
+  } elseif {$slew > $trunk_slew_limit} {
+    lappend trunk_flops [list $inst $slew "slew over $trunk_slew_limit ps"]
+  }
 }
-puts "flops given a buffer off the trunk: $trunk_count"
+
+set trunk_count 0
+set moved_count 0
+set channel [open $reports_dir/5_cts_trunk.txt w]
+puts $channel [format "%-40s %-36s %8s %-28s %s" flop clock_net slew_ps reason fix]
+foreach entry $trunk_flops {
+  lassign $entry inst slew reason
+  set clock_pin [$inst findITerm CLK]
+  set source [$clock_pin getNet]
+  set leaf ""
+  set feed $source
+  if {[ungated $source]} {
+    set leaf [nearest_leaf_net $inst]
+    set upper [upper_source $inst]
+    if {$upper ne ""} {
+      set feed $upper
+    }
+  }
+  if {$leaf ne ""} {
+    set fix "moved to [$leaf getName]"
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr moved_count
+  } else {
+    set name clkbuf_trunk_[incr trunk_count]
+    set fix "behind $name from [$feed getName]"
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+  }
+  puts $channel [format "%-40s %-36s %8.1f %-28s %s" [$inst getName] [$source getName] $slew $reason $fix]
+}
+close $channel
+puts "flops on the trunk: $moved_count moved to leaf nets, $trunk_count given a buffer"
 step trunk_legalize {
   detailed_placement
 }

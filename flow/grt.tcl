@@ -7,8 +7,16 @@ set_placement_padding -global -left 1 -right 1
 set step_times {}
 
 # signals on M2 to M7, the clock from M4
+# M2 and M3 keep more of their tracks spare than the upper layers. Run 10's
+# detailed route spent most of its 3:15 hours in the first three iterations,
+# whose markers lay mostly on M2 and M3 in the dense cell areas, while the
+# global route left M6 and M7 at 13% and 8% of their capacity. A trial global
+# route from run 10's tree database with 0.5 on M2 and 0.4 on M3 moved 23% of
+# the M2 demand and 13% of the M3 demand upwards for 1.6% more wire.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # the last line of the router's congestion table holds the total overflow
 proc total_overflow {text} {
@@ -81,7 +89,13 @@ step global_route {
 # (14 endpoints at -19.5 ps into the data macros' wd_in against +0.2 here) and
 # slews up to 347 ps against the 320 ps limit, none of which this step saw. So
 # setup is repaired to 25 ps and slew to 15% below the limit.
+# The port budgets' at_mean_arrival takes its -reference_pin when the SDC is
+# read; without parasitics it took a register 13.6 ps early on run 10, which
+# hid a setup miss on ls_req_pc until sign-off, so the constraints are read
+# again once the global-route parasitics are in.
 step repair {
+  estimate_parasitics -global_routing
+  read_tree_constraints
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 15
