@@ -66,7 +66,7 @@ The block leaves a keep-out of 20 x 20 um centred at (95.8, 114.96) um, a third 
 IR drop budget
 ~~~~~~~~~~~~~~
 
-Static drops add through a hierarchy, so the chip's limit is shared between its levels. The block's own share is the specification's 2.4% of the supply at the power of the power-virus run (16.8 mV at 0.7 V), which is 3% at 1.25 times that power. It counts from the block's bumps, taken as ideal sources, to every cell and macro pin. The drop in the package, the bumps and any chip-level grid comes on top, and must fit in what remains of the chip's limit. The block's drop per rail, with its worst points, is in the IR views (see Hand-off views). On run 12's layout (runs/12-eco-timing.rst) it is 9.75 mV (1.39%) on VDD and 9.91 mV (1.42%) on VSS at 98.1 mW, worst over the eastern data macros at x = 268.6 um; these are estimates.
+Static drops add through a hierarchy, so the chip's limit is shared between its levels. The block's own share is the specification's 2.4% of the supply at the power of the power-virus run (16.8 mV at 0.7 V), which is 3% at 1.25 times that power. It counts from the block's bumps, taken as ideal sources, to every cell and macro pin. The drop in the package, the bumps and any chip-level grid comes on top, and must fit in what remains of the chip's limit. The block's drop per rail, with its worst points, is in the IR views (see Hand-off views). On run 14's signed-off layout (runs/14-rebuild.rst) it is 9.75 mV (1.39%) on VDD and 9.91 mV (1.42%) on VSS at 98.1 mW, worst over the eastern data macros at x = 268.6 um; these are estimates.
 
 The macro power in that budget is 70 mW (8 x 8 mW + 4 x 1.5 mW), counted in full for every macro whatever its enable rate. This is an estimate, because the macros have no characterized power. The block's total power at the virus workload, by group, is in the activity view.
 
@@ -218,4 +218,4 @@ The following is not checked by the block's sign-off or by these notes, and is l
 - Glitch power, which neither the power check nor the activity view counts.
 - The connection of the monitor in the keep-out to the sensor network.
 - DRC and LVS of the GDS with the macros' own layout, which the kit does not provide.
-- The delivered views come from run 12's layout, which is not signed off. Its slack passes in sign-off (setup +5.4 ps at SS, hold +4.2 ps at FF), and its clocks check misses on one clock pin at 80.2 ps of slew at TT (runs/12-eco-timing.rst). The timing views carry that slew as it is. The hold margin of 4.2 ps at FF is all that a top has for the flat-timing difference at the block's edge.
+- The delivered views come from run 14's layout, signed off with SIGNOFF PASS (runs/14-rebuild.rst). Its worst setup slack is +24.6 ps at SS and its worst hold slack +3.3 ps at FF. The hold margin of 3.3 ps at FF is all that a top has for the flat-timing difference at the block's edge.

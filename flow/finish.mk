@@ -1,9 +1,8 @@
 # the routed database that fill and the GDS start from; its own name, since
 # IN_DB on make's command line would reach every stage and check below.
-# The default stays the threshold-swap ECO stage, the last layout that a
-# full sign-off left with only one open item (run 12). The ECO stage with new
-# cells (make patch) is given as ROUTED_DB=build/l1d/6_3_patch.odb until a
-# full sign-off of it passes: run 13's failed routing, drc and skew.
+# The default is the threshold-swap ECO stage, signed off from an empty
+# build/ in run 14. The ECO stage with new cells (make patch) is given as
+# ROUTED_DB=build/l1d/6_3_patch.odb; no full sign-off of it has passed.
 ROUTED_DB ?= $(BUILD)/6_2_eco.odb
 FINAL := $(BUILD)/7_final
 VIEWS := $(BUILD)/views

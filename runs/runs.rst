@@ -146,3 +146,18 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc and routing fail, LVS passes
      - 9,696
      - 13-patch-route.rst
+   * - 14
+     - frozen RTL; trunk flops buffered in the tree stage, M2 and M3 kept spare in global route; from an empty build/ in a clean clone
+     - full sign-off (SIGNOFF PASS, 27 checks pass, every own check passes); route converged in 1:29 hours
+     - +24.6 (sign-off)
+     - 0
+     - +3.3 at FF, +9.3 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass; 0 router markers after 8 iterations
+     - 9,666
+     - 14-rebuild.rst
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout of run 14, built and signed off by ``make signoff SIGNOFF_ARGS=--record`` at commit c8e79d0 in a clean clone with an empty build/, which ended in SIGNOFF PASS with every own check passing. Its figures are in signoff.csv and 14-rebuild.rst.

@@ -5,16 +5,16 @@ l1d,bench_hit_latency_cycles,5
 l1d,bench_replay_latency_cycles,6
 l1d,bench_virus_end_ns,34965.4
 l1d,bench_virus_start_ns,11133.3
-l1d,cell_area_um2,9695.73
+l1d,cell_area_um2,9665.88
 l1d,core_area_um2,63817.7
 l1d,die_area_um2,66079
 l1d,excepted_endpoints,128
 l1d,exceptions,18
-l1d,hold_slack_ns,0.004249
+l1d,hold_slack_ns,0.003268
 l1d,max_delays_ns,11.111
 l1d,period_ns,1.111
-l1d,power_mw,98.1158
-l1d,setup_slack_ns,0.005375
+l1d,power_mw,98.0601
+l1d,setup_slack_ns,0.024606
 l1d,synth_cells,48791
 l1d,timed_endpoints,52400
-l1d,wire_length_um,897646
+l1d,wire_length_um,903565
