@@ -1,12 +1,12 @@
 Run 14: the trunk flops buffered in the tree stage, a lighter global route, and a rebuild from an empty build/
-==========================================================================================================
+==============================================================================================================
 
 Run 14 moves the fix of the open clocks item from the patch stage into the clock-tree stage, and takes the global-route trial of run 10 into the flow to shorten the detailed route. Both change stages before the route, so the layout is built again from an empty build/. The whole run is one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit c8e79d0, with build/ linked to an empty folder.
 
 Flops on the trunk
 ------------------
 
-Run 10's tree stage gave a BUFx2 to each flop whose clock pin slewed more than 80 ps at SS by placement estimates. ``s3_half`` hung on the upper tree net ``clknet_5_13__leaf_clk_regs`` below that figure and slewed 80.2 ps at TT once routed (limit 60 ps), which only a new buffer after the route could mend. The stage now counts a flop as on the trunk when its clock net also drives one of the tree builder's buffers (``clkbuf_*``), whatever its estimate, or when its clock pin slews more than 60 ps. The balance buffers in front of the clock gates and the builder's dummy loads also hang on leaf nets, so only the builder's own buffers count, and the flops are all found before the first buffer goes in. A first version that looked for any buffer, and counted its own new buffers, picked 5,250 flops.
+Run 10's tree stage gave a BUFx2 to each flop whose clock pin slewed more than 80 ps at SS by placement estimates. ``s3_half`` hung on the upper tree net ``clknet_5_13__leaf_clk_regs`` below that figure and slewed 80.2 ps at TT once routed (limit 60 ps), which only a new buffer after the route could mend. The stage now counts a flop as on the trunk when its clock net also drives one of the tree builder's buffers (``clkbuf_*``), whatever its estimate, or when its clock pin slews more than 60 ps. The balance buffers in front of the clock gates and the builder's dummy loads also hang on leaf nets, so only the builder's own buffers count, and the flops are all found before the first buffer goes in. The rule was worked out in trial runs of the tree stage on a placement that is byte for byte the clean clone's 4_place.odb. A first version that looked for any buffer, and counted its own new buffers, picked 5,250 flops.
 
 Each such flop gets a BUFx2 beside it. A flop behind a long wire took its clock about 40 ps after the leaves when the buffer hung on the same wire (``bist_mismatch[9]`` at 507.5 ps, skew estimate 91.9 ps at SS), so each buffer now takes its clock from the ungated tree net within 100 um whose arrival lies closest to the flops' median less 40 ps. A move to the nearest ungated leaf net within 40 um was tried as well; the only leaf nets near these flops were the nets in front of the clock gates, about 100 ps early (``s3_half`` at 347.0 ps, skew estimate 146.2 ps), so a leaf net now has to arrive within 20 ps of the median, and none of the four flops moved. From build/l1d/reports/5_cts_trunk.txt::
 
@@ -16,7 +16,7 @@ Each such flop gets a BUFx2 beside it. A flop behind a long wire took its clock 
    s3_byte_enable\[3\]$_SDFF_PN1_    clknet_5_13__leaf_clk_regs     121.0 net drives a clock buffer  behind clkbuf_trunk_3 from net10720
    s3_half$_DFF_P_                   clknet_5_13__leaf_clk_regs      83.0 net drives a clock buffer  behind clkbuf_trunk_4 from net10720
 
-``scripts/check_skew.tcl`` on the tree database (placement estimate, clock wires as M5) then reads 75.1 ps at SS and 61.9 ps at FF over flops and macros. The latest sink is ``bist_mismatch[11]`` at 493.2 ps. It lies at (247.3, 13.8) um in the south-east corner, 120 um from the nearest ungated tree net, among the gated leaves of the way muxes and line buffers.
+``scripts/check_skew.tcl`` on the final rule's tree database (placement estimate, clock wires as M5), whose reports match the clean clone's line for line, reads 75.1 ps at SS and 61.9 ps at FF over flops and macros. The latest sink is ``bist_mismatch[11]`` at 493.2 ps. It lies at (247.3, 13.8) um in the south-east corner, 120 um from the nearest ungated tree net, among the gated leaves of the way muxes and line buffers.
 
 Global route
 ------------
