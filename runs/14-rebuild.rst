@@ -140,6 +140,11 @@ Fill, GDS, views, the own checks, ``signoff run`` with six jobs and ``make hando
 
 The own skew check reads the SPEF of the views (build/l1d/views/l1d_SS.spef). Its latest sink at SS is ``u_line_buffers.fill_half[849]`` at 479.7 ps and its earliest ``u_pipe.g_window[1].wdata[17]`` at 403.3 ps. At FF the latest is the buffered trunk flop ``s3_byte_enable[3]`` at 311.0 ps, 63.3 ps after the earliest. The lock check was not applicable in the clone, because no locked copy of the limits stands beside it; the locked limits file is the same as the repository's copy. gatesim's item final/test=bist runs the March C- BIST of all 12 macros on the final netlist and passes.
 
+After the run, ``signoff run signoff/l1d.toml --release -j 6`` in the same clone, on the same build/ and with its own output folder, ended in SIGNOFF PASS as well, with 28 checks passing. Its record check compared the 21 recorded figures with the runs/signoff.csv that the first run wrote, and all matched::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS l1d: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The routed picture (build/l1d/reports/6_route.png, scaled down):
 
 .. image:: 14-rebuild/layout-routed.png

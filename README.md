@@ -43,7 +43,7 @@ Detailed routing and the ECO stage add no cells, so the standard-cell area after
 
 ## Sign-off run
 
-`make signoff SIGNOFF_ARGS=--record` at commit c8e79d0, in a clean clone with build/ linked to an empty folder, built every stage from the RTL to the GDS and the views, ran the own checks and `signoff run` with six jobs, and then `make handoff`, in 2:37 hours with a peak of 40.5 GB (run 14, runs/14-rebuild.rst). It ended with SIGNOFF PASS and wrote runs/signoff.csv.
+`make signoff SIGNOFF_ARGS=--record` at commit c8e79d0, in a clean clone with build/ linked to an empty folder, built every stage from the RTL to the GDS and the views, ran the own checks and `signoff run` with six jobs, and then `make handoff`, in 2:37 hours with a peak of 40.5 GB (run 14, runs/14-rebuild.rst). It ended with SIGNOFF PASS and wrote runs/signoff.csv. `signoff run signoff/l1d.toml --release` on the same build/ then also ended in SIGNOFF PASS, its record check matching all 21 recorded figures.
 
 | result | checks |
 |---|---|
