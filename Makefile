@@ -171,11 +171,12 @@ early: $(BUILD)/4_1_gplace.odb macro-libs
 ci:
 	bash scripts/ci.sh
 
-# every stage to the GDS and the hand-off views, then the full sign-off;
+# every stage to the GDS and the hand-off views, release 1.1's ECO on
+# release 1.0's routed database, then the full sign-off of both;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 # the activity and IR views follow from its power and IR tables, also when
 # the run fails
-signoff: finish views macro-libs
+signoff: finish views macro-libs eco-views
 	bash scripts/signoff.sh $(SIGNOFF_ARGS); status=$$?; $(MAKE) handoff || status=1; exit $$status
 
 model:
@@ -188,5 +189,6 @@ bench:
 clean:
 	rm -rf $(BUILD)
 include flow/finish.mk
+include eco/eco.mk
 include scripts/sim_checks.mk
 include scripts/metric_checks.mk

@@ -87,3 +87,48 @@ The plan of the block was reviewed against its requirements before design work b
      - high
      - When a store matches a valid line that is not writable, the read for store refills the matching way instead of a pseudo-LRU victim.
      - ``+test=stores``. Load A, store A, then load A after the buffer has drained. The load returns the store data, and the L2 sees exactly one read and one read for store of A. Also ``model/pipeline.m``, which finds a counterexample with the rule removed.
+
+Release 1.1: way disable
+------------------------
+
+Way disable, delivered in release 1.1 as a functional ECO on the routed database of release 1.0, was reviewed in the same way. The cases were worked through the requirements, the specification of the change in the Architecture and Interface chapters, and the RTL of the APB registers, the tag match and the way mux. Each finding was checked against the RTL, and the fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The way bits were a field of ``CTRL``, which a reset of ``presetn`` alone cleared. ``LOCKED`` stays 1 through the next core reset and sweep, so software could not write the bits again before the core took them, and the failed way came back on. A ``presetn`` released during the sweep also changed the bits on a ``pclk`` edge while ``clk`` copied them.
+     - high
+     - ``presetn`` alone cancels only a pending value, never the mask in force, and the value register has no reset. The core takes a new value in the last cycle of the sweep through a qualified crossing, and a read returns the mask in force.
+     - ``+test=way_off_presetn``. A repair of a planted fault, ``presetn`` alone, a core reset and traffic checked by the reference model, then ``presetn`` released at each of the last sweep cycles. The probe assertion that the mask in force changes only in the last cycle of the sweep.
+   * - W2
+     - Boot code that starts BIST with a write of 0x1 to ``CTRL`` overwrote the way bits in ``CTRL``, and the next core reset turned the failed way back on. Refusing every ``CTRL`` write while ``LOCKED`` is 1 would instead refuse the ``INJECT`` writes that release 1.0 accepts.
+     - high
+     - ``WAY_OFF`` is a register of its own at 0x00C.
+     - ``+test=way_off_ctrl``. ``WAY_OFF`` written, a core reset, BIST started by a ``CTRL`` write, a second core reset, and the mask in force checked by read-back and by victim choice.
+   * - W3
+     - A hit mask after the tag compare changes the way select, which drives the 512 half-line register bits of both way muxes. Fan-in cones copied by the ECO would rebuild the way mux and reroute the data macro read wires on the path that sets the clock.
+     - high
+     - The mask clears the valid bit ahead of its AND with the compare. The ECO is a netlist patch of a few gates, proved by equivalence. The BIST compare keeps the raw bit, and off ways count as blocked in victim choice.
+     - ``+test=repair_data``, ``+test=repair_tag``. The cells added and removed, the nets rerouted and the SS path from the tag macros to the half-line registers, in the run record of release 1.1.
+   * - W4
+     - The core-domain skew has little margin below its 80 ps limit. A leaf net rerouted for new flops in an earlier patch route took the skew past the limit and left corner-spacing DRC markers. New flops placed on one scan chain would also break the balance of the chains, whose lengths differ by at most one flop.
+     - high
+     - New flops hang on a branch added to a leaf net whose sinks are not the latest, with the net's old wires kept, and each joins a different short chain.
+     - The skew and scan chain checks in the run record of release 1.1, the scan shift simulation, and the routing and drc checks of sign-off.
+   * - W5
+     - The frozen check fails on any removed cell of the start database, and the rtl, bench and gatesim checks judge the RTL and bench that the design file names, which are those of release 1.0.
+     - high
+     - Removed cells are listed in the frozen exceptions with their reasons, and the release 1.1 configuration names a design file for the patched copy of the RTL and bench.
+     - ``signoff run`` of the release 1.1 configuration, with its frozen, equiv, rtl, bench and gatesim checks. See the run record of release 1.1.
+   * - W6
+     - With both ways of a pair off, the victim fallback took the first remaining way after every miss, so the other remaining way was never replaced.
+     - medium
+     - Victim choice among the ways that are on follows the tree pseudo-LRU with the off ways skipped.
+     - ``+test=ways_off``. Each way, each pair and each set of three ways off, with every victim predicted by the reference model.

@@ -146,6 +146,24 @@ Clocks and resets
 
 Every flop other than the reset synchronizers resets on a clock edge, so the state of a domain is reset only while its clock runs. The ready outputs and credit returns are gated as soon as the reset is asserted, even with the clock stopped. After ``rst_n`` is released, the cache clears its valid bits in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. The core must wait for that handshake and must not assume a fixed delay. A reset of one domain alone, and what it does to the other, is specified in the Interface chapter, section Resets.
 
+Yield repair
+------------
+
+From release 1.1 a block whose BIST finds a faulty macro can still be used, with the ways whose macros pass. Boot software turns the failing ways off in ``WAY_OFF`` (see Interface, section Registers). A way that is off is never filled and never hits, so the cache holds fewer lines, and its hit latencies do not change. The mask is held in flops of the core domain, so the repair is done again after every power-on.
+
+The repair is made after the first reset and sweep, before the core sends its first access. The load-store unit must send no request until the repair is finished, because the first accepted access sets ``LOCKED`` until the next core reset, and ``WAY_OFF`` can then no longer be written.
+
+#. Wait until ``LOCKED`` in ``STATUS`` reads 0, which shows that the sweep after reset has ended.
+#. Write ``CTRL`` with ``START`` at 1 and ``INJECT`` at 0, and read ``STATUS`` until ``DONE`` is 1.
+#. If ``PASS`` is 1, no repair is needed. Otherwise map each set ``FAIL`` bit to its way. Bits 0 to 3 are the tag macros of ways 0 to 3, and bit 4 + 2w + h is the data macro of way w and half h. A way is turned off when any of its three macros fails.
+#. Write ``WAY_OFF`` with a 1 for each failing way while ``LOCKED`` is 0, and check that the write is answered with ``apb_pslverr`` at 0.
+#. Assert ``rst_n`` and release it. The core domain takes the value in the last cycle of the sweep.
+#. Wait until ``LOCKED`` has read 1 and then 0 again, which shows that this sweep has ended, and read ``WAY_OFF``. It must return the value written. The read-back passes through a synchronizer, so a read in the first few ``pclk`` cycles after the sweep can still return the previous mask and is repeated before it is taken as a failure.
+
+A block with a failing macro in every way cannot be repaired, because a write that turns all four ways off is refused. Such a block must be rejected.
+
+After the repair, a reset of ``rst_n`` alone keeps the failing ways off, because every sweep takes the same value again. A reset of ``presetn`` alone also keeps them off. It cancels a value that was written but not yet taken, which must then be written again, after a core reset and before the first access. A power-on, with ``rst_n`` and ``presetn`` asserted together while ``clk`` runs, turns every way on. A core reset that begins shortly after the release of ``presetn`` counts as such a reset of both domains (see Interface, section Resets), so the chip must not assert ``rst_n`` in that window when the repair is to be kept. BIST keeps testing every macro, so after a repair ``FAIL`` still reports the macros of the ways that are off.
+
 Obligations of the L2
 ---------------------
 

@@ -293,13 +293,15 @@ The cases where requests can meet on one address or resource:
      - the replay goes first and the held access next, with the color of its own page number; an announced slot never delays it
    * - BIST start after the first accepted access
      - refused with ``apb_pslverr``; the cache is unaffected
+   * - ``WAY_OFF`` write after the first accepted access (release 1.1)
+     - refused with ``apb_pslverr``. The mask in force and any pending value are unaffected.
 
 Misses and the L2 links
 -----------------------
 
 A load or store that misses is parked and the line is requested. Up to two lines are requested at once, one for each fill buffer. When the fill has been written, the parked accesses to that line are reissued in request order and complete as hits. An access to any line that is parked or being filled parks behind it.
 
-The victim is chosen by tree pseudo-LRU among the ways of the set, skipping a way with pending store-buffer entries. A store to a line held without write permission refills that same way. The victim's valid bit is cleared in the cycle that reads it for eviction, so the evicted line misses from then on. A dirty victim is written back on the eviction channel. A clean victim is dropped without a message.
+The victim is chosen by tree pseudo-LRU among the ways of the set, skipping a way with pending store-buffer entries and a way that is turned off in ``WAY_OFF`` (release 1.1 on). A store to a line held without write permission refills that same way. The victim's valid bit is cleared in the cycle that reads it for eviction, so the evicted line misses from then on. A dirty victim is written back on the eviction channel. A clean victim is dropped without a message.
 
 Request message
 ~~~~~~~~~~~~~~~
@@ -371,7 +373,7 @@ An invalidate removes the line if present. Pending stores to the line drain firs
 Registers
 ---------
 
-The registers are on ``pclk`` and are reset by ``presetn``. Every transfer takes one wait state: ``apb_pready`` rises in the access phase. An address that is not listed, or a write to a read-only register, is answered with ``apb_pslverr`` at 1 and changes nothing.
+The registers are on ``pclk`` and are reset by ``presetn``, except the mask of ``WAY_OFF`` (see below and Resets). Every transfer takes one wait state: ``apb_pready`` rises in the access phase. An address that is not listed, or a write to a read-only register, is answered with ``apb_pslverr`` at 1 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +395,20 @@ The registers are on ``pclk`` and are reset by ``presetn``. Every transfer takes
      - ``STATUS``
      - RO
      - [0] ``BUSY``; [1] ``DONE``; [2] ``PASS``; [3] ``LOCKED``; [27:16] ``FAIL``, one bit for each macro, set when any read of that macro during BIST differs from the written pattern (after ``INJECT``)
+   * - 0x00C
+     - ``WAY_OFF``
+     - RW
+     - [3:0] ``OFF``, one bit for each way, 1 for a way that is turned off. A read returns the mask in force. 0 after power-on (every way on). From release 1.1.
 
 Macro numbering for ``INJECT`` and ``FAIL``: 0 to 3 are the tag macros of ways 0 to 3, and 4 + 2w + h is the data macro of way w and half h.
 
 ``LOCKED`` is 1 while the core domain is in reset or sweeping, once it has accepted an access since its reset, and while BIST runs. A write of ``START`` while ``LOCKED`` is 1 is refused with ``apb_pslverr``. ``DONE``, ``PASS`` and ``FAIL`` are cleared by ``START`` and set when BIST ends. ``PASS`` is 1 when no ``FAIL`` bit is set.
 
-BIST runs March C- on all 12 macros at once, at ``clk``, with all-zero and all-one backgrounds. It holds the macros for 10 x 256 + 2 cycles, and its end is seen in the clk domain 10 x 256 + 3 cycles after the start; APB sees it a few ``pclk`` cycles later through the crossing. It ends with every tag invalid, and ``ls_req_ready`` stays low until it ends.
+``WAY_OFF`` exists from release 1.1. Release 1.0 does not list address 0x00C and refuses it. A way that is turned off never hits and is never filled, and the cache runs on the ways that remain with the same hit latencies. A write of ``WAY_OFF`` is refused with ``apb_pslverr`` while ``LOCKED`` is 1, and also when bits [3:0] are all 1, because at least one way must stay on. A refused write changes nothing. An accepted write does not take effect at once. Its value is pending until the core domain takes it in the last cycle of the sweep that follows the next core reset, when the cache holds no line and no access is in flight. A later accepted write replaces a pending value. Once taken, the same value is taken again at the end of every later sweep, so the mask stays in force across core resets. Bits [31:4] are ignored on a write.
+
+A read of ``WAY_OFF`` returns the mask in force, never a pending value, and bits [31:4] read as 0. The mask is read through a two-flop synchronizer on ``pclk`` for each bit, so a read in the first few ``pclk`` cycles after the sweep can still return the previous mask.
+
+BIST runs March C- on all 12 macros at once, at ``clk``, with all-zero and all-one backgrounds. It holds the macros for 10 x 256 + 2 cycles, and its end is seen in the clk domain 10 x 256 + 3 cycles after the start; APB sees it a few ``pclk`` cycles later through the crossing. It ends with every tag invalid, and ``ls_req_ready`` stays low until it ends. BIST tests all 12 macros whatever the value of ``WAY_OFF``, so ``FAIL`` still reports a faulty macro of a way that is turned off.
 
 Resets
 ------
@@ -412,9 +422,13 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - every access, parked miss, store-buffer entry, fill and writeback in progress is dropped, and all credits are zero. After release the cache clears every valid bit in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. The L2 side of the links is reset with the core. The APB registers keep their values, except that ``BUSY`` falls, and a BIST in progress is abandoned with ``DONE`` at 0.
+     - every access, parked miss, store-buffer entry, fill and writeback in progress is dropped, and all credits are zero. After release the cache clears every valid bit in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. The L2 side of the links is reset with the core. The APB registers keep their values, except that ``BUSY`` falls, and a BIST in progress is abandoned with ``DONE`` at 0. The mask of ``WAY_OFF`` stays in force, and a pending value is taken in the last cycle of the sweep.
    * - ``presetn`` alone
-     - the registers return to their reset values (``CTRL`` 0, ``DONE`` and ``FAIL`` 0). The cache keeps running, and a BIST in progress runs to its end, but its result is lost.
+     - the registers return to their reset values (``CTRL`` 0, ``DONE`` and ``FAIL`` 0). The cache keeps running, and a BIST in progress runs to its end, but its result is lost. The mask of ``WAY_OFF`` stays in force, and a read returns it. A pending value is cancelled and is not taken at the next sweep. When ``presetn`` is asserted in the last few cycles of a sweep that would take a pending value, the order is free, and the mask in force afterwards is either the previous mask or the pending value.
+   * - ``rst_n`` and ``presetn`` together (power-on)
+     - both domains are reset as above, and the mask of ``WAY_OFF`` returns to 0, so every way is on and no value is pending.
+
+The core domain clears the mask of ``WAY_OFF`` at a rising edge of ``clk`` at which its own reset is asserted and it still sees the APB reset. It sees the APB reset through the release synchronizer of ``presetn`` on ``pclk`` and a further two-flop synchronizer on ``clk``. The clear therefore needs ``clk`` to run while the two resets overlap. A core reset asserted up to two rising edges of ``pclk`` and two further rising edges of ``clk`` after ``presetn`` is released also counts as a reset of both domains and turns every way on. To keep the ways that are off, a core reset must begin after that window.
 
 Test
 ----

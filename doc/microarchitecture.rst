@@ -244,7 +244,7 @@ A store to a line held without write permission allocates a fill buffer whose wa
 Victim choice
 ~~~~~~~~~~~~~
 
-A way is blocked when a busy fill buffer has chosen it in the same set, when the store buffer has any valid entry for it in the set, or when an invalidate has found its line there and not yet removed it. Among the ways that are not blocked, the first invalid way is taken, then the pseudo-LRU way, then the lowest-numbered way. The chosen way is made most recently used, so that a second miss to the set picks another way. At most three ways can be blocked without a store-buffer entry, so a set with every way blocked always has an entry whose drain unblocks it.
+A way is blocked when a busy fill buffer has chosen it in the same set, when the store buffer has any valid entry for it in the set, or when an invalidate has found its line there and not yet removed it. Among the ways that are not blocked, the first invalid way is taken, then the pseudo-LRU way, then the lowest-numbered way. The chosen way is made most recently used, so that a second miss to the set picks another way. At most three ways can be blocked without a store-buffer entry, so a set with every way blocked always has an entry whose drain unblocks it. From release 1.1 a way that is turned off also counts as blocked (see Way disable). With ways off, every way of a set can be blocked without a store-buffer entry, for example by one busy fill buffer with three ways off. The miss then parks with reason ways and marks no entry urgent, because the set has none, so it is reissued and parks again until the fill or invalidate that blocks the last way is done.
 
 Park queue
 ----------
@@ -430,6 +430,45 @@ After the core reset synchronizer releases, the pipe writes 0 into every tag mac
 
 While BIST is busy it owns every macro cycle with ``ce`` high on all 12 macros. The way muxes and the tag match compare each read word with ``expect_bit`` in the cycle after the read, when ``compare`` is high, and register one mismatch bit for each macro.
 
+Way disable
+-----------
+
+Release 1.1 adds a mask of the ways that are off, ``way_off``, four flops on ``clk`` in ``l1d_apb_regs`` that drive ``l1d_tag_match``. ``l1d_pipe`` only adds the ``sweep_end`` output, and every other unit is unchanged. An off way holds no line, because the mask changes only in the last cycle of the reset sweep, which clears every tag, and an off way is never filled afterwards.
+
+The mask is applied in S2, where hits are formed. The valid bit of each off way is cleared before its AND with the tag compare, so an off way never hits, in an access or in an invalidate lookup, and the way select that drives both way muxes never names it. The valid bit comes straight from the tag macro, ahead of the 26-bit compare, so the mask adds no delay to the way-select path and the way muxes are not rebuilt. The mask is needed on the read data and not only at fills, because a faulty tag macro can read valid in a way that was never filled. The BIST compare takes the raw tag word, so BIST still tests the tag macros of off ways.
+
+In victim choice an off way counts as blocked. The victim is the first empty way among the ways that are on and not blocked. Otherwise the tree pseudo-LRU way is taken with the off ways skipped. When bit 0 points at a pair whose ways are both off, the other pair is taken, and when the bit of the pair points at an off way, the other way of that pair is taken. If that way is blocked, the lowest-numbered way that is on and not blocked is taken. Without the skip, a set with both ways of one pair off would fall back to the same way after every miss, and the other way would never be replaced. The tree is touched on hits and fills as before.
+
+.. list-table:: Way disable crossing
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - register
+     - clock
+     - function
+   * - ``way_off_pending``
+     - ``pclk``
+     - value of the last accepted write of ``WAY_OFF``. No reset, so a reset of ``pclk`` never changes the bits that ``clk`` samples.
+   * - ``way_off_requested``
+     - ``pclk``
+     - set by an accepted write, cleared by the synchronized ``presetn``
+   * - ``way_off_request_sync``
+     - ``clk``
+     - ``way_off_requested`` through ``l1d_sync``, the qualifier of the crossing
+   * - ``apb_reset_released``
+     - ``clk``
+     - ``preset_sync_n`` through ``l1d_sync``
+   * - ``way_off``
+     - ``clk``
+     - mask in force. Loaded from ``way_off_pending`` when ``sweep_end`` and ``way_off_request_sync`` are both 1, cleared when the synchronized core reset is asserted while ``apb_reset_released`` is 0.
+   * - ``way_off_read``
+     - ``pclk``
+     - ``way_off`` through a four-bit ``l1d_sync``, returned by a read of ``WAY_OFF``
+
+``l1d_pipe`` raises ``sweep_end`` in the last cycle of the sweep (sweep count 255). The value is taken there through a qualified crossing. ``way_off_pending`` is stable at that point, because the ``pclk`` side has seen ``LOCKED`` high since the core reset began and refuses every write of ``WAY_OFF``. The request flag stays set after the take, so every later sweep loads the same value again. ``presetn`` clears only the flag, which reaches ``clk`` two cycles later. A ``presetn`` asserted in the last cycles of a sweep can therefore let the pending value be taken, or not, which the Interface chapter leaves free.
+
+The read-back is the one place where a multi-bit value crosses with a synchronizer on each bit. The bits can arrive in different ``pclk`` cycles, but ``way_off`` changes only in the sweep cycle, while ``LOCKED`` is 1, so at most the reads in the few ``pclk`` cycles after the sweep can see a mix of the old and new mask.
+
 Clock gating and reset
 ----------------------
 
@@ -481,6 +520,12 @@ Wide registers that load rarely are clocked through ``l1d_clock_gate``, whose te
    * - all control state
      - none
      - synchronous, from the synchronized core reset
+   * - ``way_off``
+     - none
+     - synchronous, only while both the core reset and the synchronized APB reset are asserted
+   * - ``way_off_pending``
+     - none
+     - none, behind ``way_off_requested``
 
 Timing
 ------

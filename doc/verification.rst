@@ -353,6 +353,52 @@ Two terms are not shown by any sequence tried. The assumed request matters only 
 
 The situations of p1, p3, p4, p5 and fill_slot are read from the probe. The limit of 28 cycles in p5 is the 22 cycles measured on every round plus a margin, and it is not derived from the model's bound of 16 cycles for the drain alone.
 
+Way disable
+-----------
+
+Release 1.1 adds seven runs and a probe assertion for way disable. They are part of the release 1.1 copy of the bench, which make builds by applying ``eco/way_disable.patch`` to a copy of ``rtl/`` and ``tb/``, and ``make eco-bench`` runs them with every other run of that copy. In the copy the reference model keeps the mask in force, clears it when both resets are asserted, and predicts victims with the off ways skipped (see the Microarchitecture chapter, section Way disable). ``+test=virus`` runs with every way on and keeps its goal of 0.95 accesses per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``+test=repair_data``
+     - a stuck cell planted in a random word and bit of one data macro of a random way, BIST, the ``FAIL`` bit mapped to its way, ``WAY_OFF`` written and a core reset, then random traffic to the faulty set and to other sets
+     - ``FAIL`` shows exactly the faulty macro, the read-back of ``WAY_OFF``, all results against the reference model, and the probe checks below
+     - W3
+   * - ``+test=repair_tag``
+     - the same with a tag macro whose valid bit reads 1 in one word, so that a line with tag 0 in that set would hit the off way if the mask were missing
+     - as ``repair_data``. Counted by the probe: lookups that the off way would have hit without the mask.
+     - W3
+   * - ``+test=ways_off``
+     - each single way, each pair and each set of three ways off in turn, each set by a write of ``WAY_OFF`` and a core reset, with victim sequences in chosen sets and random traffic
+     - every victim predicted by the reference model, results, the read-back after the traffic. Counted by the probe: misses whose tree pseudo-LRU way was skipped because its pair was off, and because the way itself was off.
+     - W6
+   * - ``+test=way_off_refused``
+     - writes of ``WAY_OFF`` with all four ways off while unlocked, and writes while ``LOCKED`` is 1 after an access, during a core reset and sweep, and during BIST
+     - ``apb_pslverr`` on every refused write, the mask in force unchanged, and the earlier pending value taken at the next core reset, by read-back and by victim choice
+     - register function
+   * - ``+test=way_off_ctrl``
+     - ``WAY_OFF`` written, a core reset, BIST started by a ``CTRL`` write of 0x1, a second core reset, an ``INJECT`` write while locked, and a new mask left pending across a BIST start
+     - the mask in force after each step, by read-back and by victim choice, and the new mask taken at the core reset after BIST
+     - W2
+   * - ``+test=way_off_presetn``
+     - a repair of a planted fault in a data macro, then ``presetn`` alone and a core reset, ``presetn`` in mid-traffic, a pending mask cancelled by ``presetn`` alone, ``presetn`` asserted in the sweep with a new mask pending and released at each of the last sweep cycles and the cycle after, and finally both resets together
+     - the repaired way stays off through ``presetn`` alone and the core reset after it. A cancelled mask is not taken. After ``presetn`` at the end of the sweep the mask in force is the old or the new one, reads the same twice and stays through one more core reset. Every way is on after both resets.
+     - W1
+   * - ``+test=virus_way_off``
+     - the power virus with way 2 off, set by a write of ``WAY_OFF`` and a core reset
+     - all results. ``FIGURE way_off_accesses_per_cycle`` is printed for information and has no limit.
+     - way disable under the virus
+
+``l1d_probe`` of the copy holds the assertion that ``way_off`` in ``l1d_apb_regs`` changes only at the end of the last cycle of the sweep (``sweep_end``), apart from the clear while both the core reset and the synchronized APB reset are asserted, and that it never has all four bits set. With a way off, the probe also fails a run when the way select names an off way, when a valid tag or data is written into an off way outside BIST, when an invalidate lookup finds an off way, or when a store-buffer entry holds one.
+
+The two repair runs and ``way_off_presetn`` plant faults, so they fail at once when fewer than all 12 macro models can take one, as ``bist_fault`` does. ``way_off_presetn`` also reads the sweep position from the probe and fails when the probe is not bound. These runs therefore run only in ``tb/run.sh`` of the copy, and sign-off's bench check of release 1.1 runs the same twelve runs as that of release 1.0. The Results section below covers release 1.0 only.
+
 Running
 -------
 

@@ -1,0 +1,103 @@
+# Release 1.1, way disable: a functional ECO on release 1.0's routed database
+# (6_2_eco.odb). The RTL and bench changes are eco/way_disable.patch, applied
+# to a copy; the netlist patch is eco/way_disable.tcl.
+
+ECO := build/l1d-1.1
+ECO_SRC := $(ECO)/src
+ECO_REPORTS := $(ECO)/reports
+ECO_LOGS := $(ECO)/logs
+# OpenROAD orders some objects by address, so that two runs of one stage
+# differ in object order from the tree stage on. With address randomisation
+# off, the ECO's runs repeat exactly.
+ECO_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
+
+.PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies
+
+eco-src: $(ECO)/design.json
+eco-synth: $(ECO)/1_synth.v
+eco-layout: $(ECO)/6_4_patch.odb
+eco-finish: eco-layout
+	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb finish
+eco-views: eco-finish
+	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb views
+
+# the patched copy, and its design file with paths from the project's root
+$(ECO)/design.json: eco/way_disable.patch design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv) tb/run.sh
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/way_disable.patch
+	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+
+# every bench run of the patched copy
+eco-bench: $(ECO)/design.json
+	cd $(ECO_SRC) && L1D_TB_BUILD=$(CURDIR)/$(ECO)/tb sh tb/run.sh
+
+# Synthesis of the patched copy, for equivalence. The flow's synthesis script
+# keeps its reports under build/l1d, so it runs in a folder of its own whose
+# build/ links back to the libraries and the copy.
+$(ECO)/1_synth.v: $(ECO)/design.json flow/synth.tcl $(SETTINGS) $(LIBS)
+	mkdir -p $(ECO)/synth/build/l1d $(ECO_LOGS)
+	ln -sfn $(CURDIR)/flow $(ECO)/synth/flow
+	ln -sfn $(CURDIR)/$(LIB_DIR) $(ECO)/synth/build/l1d/lib
+	ln -sfn $(CURDIR)/$(ECO) $(ECO)/synth/$(ECO)
+	cd $(ECO)/synth && DESIGN_JSON=$(ECO)/design.json NETLIST=$(CURDIR)/$@ \
+	  $(YOSYS) -q -l $(CURDIR)/$(ECO_LOGS)/1_synth.log -c flow/synth.tcl
+
+# release 1.0's routed database, extracted with the via resistances
+$(ECO)/start.spef: $(BUILD)/6_2_eco.odb flow/patch.tcl flow/late.tcl
+	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
+	PATCH_STEP=extract IN_DB=$< PATCH_SPEF=$@ REPORTS=$(ECO_REPORTS) \
+	$(ECO_OPENROAD) -log $(ECO_LOGS)/start_extract.log flow/patch.tcl
+
+# the netlist patch, its repair, legalisation and global route
+$(ECO)/6_4_patch_grt.odb: $(BUILD)/6_2_eco.odb $(ECO)/start.spef $(ECO)/1_synth.v eco/way_disable.tcl \
+  $(LATE) flow/scan.tcl
+	IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) ECO_SPEF=$(ECO)/start.spef OUT_DB=$@ ECO_NETS=$(ECO)/6_4_patch_nets.tcl \
+	REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch.log eco/way_disable.tcl
+
+# detailed route of the changed nets with every other net held, in rounds
+# (see the patch stage in the Makefile)
+$(ECO)/6_4_patch_routed.odb: $(ECO)/6_4_patch_grt.odb flow/patch_route.py flow/patch_check.py
+	rm -f $@ $(ECO)/6_4_patch_release.txt
+	round=1; while true; do \
+	  PATCH_ROUND=$$round PATCH_RELEASE=$(ECO)/6_4_patch_release.txt IN_DB=$< OUT_DB=$@ REPORTS=$(ECO_REPORTS) \
+	  PATCH_NETS=$(ECO)/6_4_patch_nets.tcl \
+	  setarch $(shell uname -m) -R openroad -exit -no_init -python flow/patch_route.py \
+	    > $(ECO_LOGS)/6_4_patch_route_$$round.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(patch route|WARNING: detailed|ERROR)' $(ECO_LOGS)/6_4_patch_route_$$round.log; \
+	  if [ $$status -eq 0 ]; then \
+	    PATCH_ROUND=$$round PATCH_RELEASE=$(ECO)/6_4_patch_release.txt IN_DB=$@ REPORTS=$(ECO_REPORTS) \
+	    PATCH_NETS=$(ECO)/6_4_patch_nets.tcl \
+	    setarch $(shell uname -m) -R openroad -exit -no_init -python flow/patch_check.py \
+	      > $(ECO_LOGS)/6_4_patch_check_$$round.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(patch check|ERROR)' $(ECO_LOGS)/6_4_patch_check_$$round.log; \
+	    [ $$status -eq 0 ] || rm -f $@; \
+	  fi; \
+	  case $$status in \
+	    0) break ;; \
+	    3) round=$$((round + 1)) ;; \
+	    4) round=4 ;; \
+	    *) exit $$status ;; \
+	  esac; \
+	done; test -f $@
+
+# the patch stage's skew step, its swaps and the reports
+$(ECO)/6_4_patch_swaps.tcl: $(ECO)/6_4_patch_routed.odb flow/patch.tcl
+	PATCH_STEP=skew IN_DB=$< PATCH_SWAPS=$@ SDC=$(SDC) REPORTS=$(ECO_REPORTS) \
+	$(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_skew.log flow/patch.tcl
+
+$(ECO)/6_4_patch.odb: $(ECO)/6_4_patch_swaps.tcl
+	PATCH_STEP=apply IN_DB=$(ECO)/6_4_patch_routed.odb PATCH_SWAPS=$< OUT_DB=$(ECO)/6_4_patch_swapped.odb \
+	REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_apply.log flow/patch.tcl
+	PATCH_STEP=report IN_DB=$(ECO)/6_4_patch_swapped.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(ECO_REPORTS) \
+	$(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_report.log flow/patch.tcl
+	cp $(ECO)/6_4_patch_swapped.odb $@
+
+# the gates that carry the signals that the patch changes (see eco/copies.py)
+eco-copies: $(BUILD)/1_synth.v macro-libs
+	mkdir -p $(ECO)
+	$(YOSYS) -q -l $(ECO_LOGS)/copies.log eco/copies.ys
+	python3 eco/copies.py $(ECO)/copies.json _47603_.Y _47624_.Y _51108_.Y _47645_.Y _50258_.Y _51088_.Y _50690_.Y
