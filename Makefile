@@ -177,7 +177,7 @@ ci:
 # the activity and IR views follow from its power and IR tables, also when
 # the run fails
 signoff: finish views macro-libs eco-views
-	bash scripts/signoff.sh $(SIGNOFF_ARGS); status=$$?; $(MAKE) handoff || status=1; exit $$status
+	bash scripts/signoff.sh $(SIGNOFF_ARGS); status=$$?; $(MAKE) handoff || status=1; $(MAKE) eco-handoff || status=1; exit $$status
 
 model:
 	$(MAKE) -C model

@@ -11,7 +11,7 @@ ECO_LOGS := $(ECO)/logs
 # off, the ECO's runs repeat exactly.
 ECO_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
 
-.PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies
+.PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff
 
 eco-src: $(ECO)/design.json
 eco-synth: $(ECO)/1_synth.v
@@ -101,3 +101,9 @@ eco-copies: $(BUILD)/1_synth.v macro-libs
 	mkdir -p $(ECO)
 	$(YOSYS) -q -l $(ECO_LOGS)/copies.log eco/copies.ys
 	python3 eco/copies.py $(ECO)/copies.json _47603_.Y _47624_.Y _51108_.Y _47645_.Y _50258_.Y _51088_.Y _50690_.Y
+
+# IR maps and the activity view from release 1.1's sign-off run. The activity
+# is traced on release 1.0's RTL bench: with every way on, the patched RTL
+# behaves the same cycle for cycle on the virus run.
+eco-handoff:
+	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb VIEW_SIGNOFF=build/signoff/l1d-1.1 handoff

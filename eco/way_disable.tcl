@@ -859,6 +859,9 @@ set moved [lmap name [dict keys $cells_before] {
   }
 }]
 puts $channel "cells added [llength $added], resized [llength $resized], removed [llength $removed], moved [llength $moved]"
+foreach name $resized {
+  puts $channel "  resized: $name [lindex [dict get $cells_before $name] 0] -> [[[$block findInst $name] getMaster] getName]"
+}
 if {$removed ne {} || $moved ne {}} {
   error "eco: cells of the start database moved or removed: [lrange [concat $removed $moved] 0 9]"
 }
@@ -886,8 +889,6 @@ check_supply_pins
 step global_route {
   global_route -end_incremental -verbose
 }
-estimate_parasitics -global_routing
-puts $channel "after global route, its estimates on every net: [worst_slacks]"
 foreach corner $corners {
   write_report $reports_dir/eco_timing_$corner.txt {
     report_checks -path_delay max -group_path_count 10 -corner $corner \

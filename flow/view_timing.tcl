@@ -9,6 +9,12 @@ read_libraries
 read_db $in_db
 
 # parasitics
+# The kit's technology LEF gives the cuts no resistance. The platform's values
+# (ohm a cut, as in its setRC.tcl and in sign-off's extraction) are set first,
+# so that the view's SPEF has its vias.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set spef $::env(VIEWS)/${design}_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -29,12 +29,19 @@ signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage -j 6 --ou
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
+# the same checks on release 1.1's patched copy of the RTL and bench
+make eco-src > build/ci/eco-src.log 2>&1 || { tail build/ci/eco-src.log; exit 1; }
+signoff run signoff/l1d-1.1.toml --only design,bench,mutants,coverage -j 4 --out build/signoff/ci-function-1.1 \
+  > build/ci/function-1.1.log 2>&1 &
+eco_function_pid=$!
+
 check flow make ci-flow
 check early make early
 check floorplan make check-floorplan
 check views make check-views
 # every bench run, the directed ones too; sign-off takes at most 12 runs
 check bench env L1D_TB_BUILD=build/ci/tb make bench
+check eco-bench make eco-bench
 
 start=$SECONDS
 if wait $function_pid; then
@@ -45,6 +52,15 @@ else
   echo "FAIL function, last lines of build/ci/function.log:"
 fi
 grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF|note: survivor" build/ci/function.log
+
+if wait $eco_function_pid; then
+  passed=$((passed + 1))
+  echo "PASS function-1.1"
+else
+  failed=$((failed + 1))
+  echo "FAIL function-1.1, last lines of build/ci/function-1.1.log:"
+fi
+grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF|note: survivor" build/ci/function-1.1.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
