@@ -1,5 +1,10 @@
 include flow/settings.mk
 
+# OpenROAD orders some objects by their addresses, so that two builds of one
+# commit differed in object order from the tree stage on, and in their
+# figures after it. With address randomisation off, a stage repeats exactly.
+OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
+
 SDC := constraints/func.sdc
 RTL := $(wildcard rtl/*.sv)
 SETTINGS := flow/settings.mk flow/settings.tcl

@@ -6,10 +6,6 @@ ECO := build/l1d-1.1
 ECO_SRC := $(ECO)/src
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
-# OpenROAD orders some objects by address, so that two runs of one stage
-# differ in object order from the tree stage on. With address randomisation
-# off, the ECO's runs repeat exactly.
-ECO_OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
 
 .PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff
 
@@ -48,13 +44,13 @@ $(ECO)/1_synth.v: $(ECO)/design.json flow/synth.tcl $(SETTINGS) $(LIBS)
 $(ECO)/start.spef: $(BUILD)/6_2_eco.odb flow/patch.tcl flow/late.tcl
 	mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	PATCH_STEP=extract IN_DB=$< PATCH_SPEF=$@ REPORTS=$(ECO_REPORTS) \
-	$(ECO_OPENROAD) -log $(ECO_LOGS)/start_extract.log flow/patch.tcl
+	$(OPENROAD) -log $(ECO_LOGS)/start_extract.log flow/patch.tcl
 
 # the netlist patch, its repair, legalisation and global route
 $(ECO)/6_4_patch_grt.odb: $(BUILD)/6_2_eco.odb $(ECO)/start.spef $(ECO)/1_synth.v eco/way_disable.tcl \
   $(LATE) flow/scan.tcl
 	IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) ECO_SPEF=$(ECO)/start.spef OUT_DB=$@ ECO_NETS=$(ECO)/6_4_patch_nets.tcl \
-	REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch.log eco/way_disable.tcl
+	REPORTS=$(ECO_REPORTS) $(OPENROAD) -log $(ECO_LOGS)/6_4_patch.log eco/way_disable.tcl
 
 # detailed route of the changed nets with every other net held, in rounds
 # (see the patch stage in the Makefile)
@@ -87,13 +83,13 @@ $(ECO)/6_4_patch_routed.odb: $(ECO)/6_4_patch_grt.odb flow/patch_route.py flow/p
 # the patch stage's skew step, its swaps and the reports
 $(ECO)/6_4_patch_swaps.tcl: $(ECO)/6_4_patch_routed.odb flow/patch.tcl
 	PATCH_STEP=skew IN_DB=$< PATCH_SWAPS=$@ SDC=$(SDC) REPORTS=$(ECO_REPORTS) \
-	$(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_skew.log flow/patch.tcl
+	$(OPENROAD) -log $(ECO_LOGS)/6_4_patch_skew.log flow/patch.tcl
 
 $(ECO)/6_4_patch.odb: $(ECO)/6_4_patch_swaps.tcl
 	PATCH_STEP=apply IN_DB=$(ECO)/6_4_patch_routed.odb PATCH_SWAPS=$< OUT_DB=$(ECO)/6_4_patch_swapped.odb \
-	REPORTS=$(ECO_REPORTS) $(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_apply.log flow/patch.tcl
+	REPORTS=$(ECO_REPORTS) $(OPENROAD) -log $(ECO_LOGS)/6_4_patch_apply.log flow/patch.tcl
 	PATCH_STEP=report IN_DB=$(ECO)/6_4_patch_swapped.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(ECO_REPORTS) \
-	$(ECO_OPENROAD) -log $(ECO_LOGS)/6_4_patch_report.log flow/patch.tcl
+	$(OPENROAD) -log $(ECO_LOGS)/6_4_patch_report.log flow/patch.tcl
 	cp $(ECO)/6_4_patch_swapped.odb $@
 
 # the gates that carry the signals that the patch changes (see eco/copies.py)
