@@ -101,5 +101,6 @@ eco-copies: $(BUILD)/1_synth.v macro-libs
 # IR maps and the activity view from release 1.1's sign-off run. The activity
 # is traced on release 1.0's RTL bench: with every way on, the patched RTL
 # behaves the same cycle for cycle on the virus run.
-eco-handoff:
+eco-handoff: $(BUILD)/7_final_instances.tsv
 	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb VIEW_SIGNOFF=build/signoff/l1d-1.1 handoff
+	python3 eco/mark_cells.py $(BUILD)/7_final_instances.tsv $(ECO)/7_final_instances.tsv $(ECO)/views/l1d_added_cells.png
