@@ -33,10 +33,12 @@ eco-bench: $(ECO)/design.json
 # keeps its reports under build/l1d, so it runs in a folder of its own whose
 # build/ links back to the libraries and the copy.
 $(ECO)/1_synth.v: $(ECO)/design.json flow/synth.tcl $(SETTINGS) $(LIBS)
-	mkdir -p $(ECO)/synth/build/l1d $(ECO_LOGS)
-	ln -sfn $(CURDIR)/flow $(ECO)/synth/flow
-	ln -sfn $(CURDIR)/$(LIB_DIR) $(ECO)/synth/build/l1d/lib
-	ln -sfn $(CURDIR)/$(ECO) $(ECO)/synth/$(ECO)
+	rm -rf $(ECO)/synth
+	mkdir -p $(ECO)/synth/build/l1d $(ECO)/synth/$(ECO) $(ECO_LOGS)
+	ln -s $(CURDIR)/flow $(ECO)/synth/flow
+	ln -s $(CURDIR)/$(LIB_DIR) $(ECO)/synth/build/l1d/lib
+	ln -s $(CURDIR)/$(ECO_SRC) $(ECO)/synth/$(ECO_SRC)
+	ln -s $(CURDIR)/$(ECO)/design.json $(ECO)/synth/$(ECO)/design.json
 	cd $(ECO)/synth && DESIGN_JSON=$(ECO)/design.json NETLIST=$(CURDIR)/$@ \
 	  $(YOSYS) -q -l $(CURDIR)/$(ECO_LOGS)/1_synth.log -c flow/synth.tcl
 
