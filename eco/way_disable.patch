@@ -208,7 +208,7 @@ diff -ruN base/rtl/l1d_pipe.sv src/rtl/l1d_pipe.sv
    assign predictor_clear = phase == PHASE_SWEEP;
 diff -ruN base/rtl/l1d_tag_match.sv src/rtl/l1d_tag_match.sv
 --- base/rtl/l1d_tag_match.sv	2026-12-24 03:38:21.705573661 +0000
-+++ src/rtl/l1d_tag_match.sv	2026-12-24 03:38:37.647790039 +0000
++++ src/rtl/l1d_tag_match.sv	2026-12-24 06:02:09.065181049 +0000
 @@ -2,6 +2,7 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -241,7 +241,7 @@ diff -ruN base/rtl/l1d_tag_match.sv src/rtl/l1d_tag_match.sv
      assign way_writable[w] = rdata[w][27];
      assign tag_equal[w] = rdata[w][25:0] == s2_tag;
      assign way_hit[w] = way_valid[w] & tag_equal[w];
-@@ -124,12 +130,17 @@
+@@ -124,12 +130,18 @@
    assign current_lru = current_state[2:0];
    assign current_dirty = current_state[6:3];
  
@@ -250,8 +250,9 @@ diff -ruN base/rtl/l1d_tag_match.sv src/rtl/l1d_tag_match.sv
 -  assign lru_way[0] = current_lru[0] ? current_lru[2] : current_lru[1];
 +  // tree pseudo-lru: bit 0 picks the pair, bits 1 and 2 the way in it. Off
 +  // ways are skipped: a pair with both ways off hands over to the other pair,
-+  // and an off way to the other way of its pair.
-+  assign lru_pair = current_lru[0] ? ~(way_off[2] & way_off[3]) : way_off[0] & way_off[1];
++  // and an off way to the other way of its pair. Written for bit 0 as one
++  // gate behind the last-arriving bit; both pairs are never off together.
++  assign lru_pair = ~(way_off[2] & way_off[3]) & (current_lru[0] | (way_off[0] & way_off[1]));
 +  assign lru_low = current_lru[1] ? ~way_off[1] : way_off[0];
 +  assign lru_high = current_lru[2] ? ~way_off[3] : way_off[2];
 +  assign lru_way[1] = lru_pair;
@@ -1101,7 +1102,7 @@ diff -ruN base/tb/l1d_tb.sv src/tb/l1d_tb.sv
          finish_run();
 diff -ruN base/tb/pending src/tb/pending
 --- base/tb/pending	1970-01-01 00:00:00.000000000 +0000
-+++ src/tb/pending	2026-12-24 04:35:01.463680628 +0000
++++ src/tb/pending	2026-12-24 05:09:17.771700062 +0000
 @@ -0,0 +1 @@
 +way_off_reset_order  a core reset asserted within about 20 ns of the release of presetn alone still sees the APB reset through u_apb_reset_released_sync, counts as a reset of both domains and turns every way on
 diff -ruN base/tb/run.sh src/tb/run.sh

@@ -433,7 +433,7 @@ proc split_tree {net polarity targets keeps} {
     }
   }
 }
-set lru {}
+set roots {}
 set lru_moved {}
 set lru_new {}
 foreach bit {0 1 2} {
@@ -446,23 +446,44 @@ foreach bit {0 1 2} {
   split_tree $root 0 $targets is_state_register
   set moved [expr {[llength [tree_loads $new 0]] + [llength [tree_loads $new_n 0]]}]
   lappend lru_moved $moved/$before
-  # the raw bit, at the register's polarity
-  set raw [expr {$inversions ? [gate INVx1 A $root Y -] : $root}]
-  lappend lru $raw
+  lappend roots [list $root $inversions]
   lappend lru_new [list $new $new_n]
 }
 puts $channel "replacement bits: victim loads moved, of all loads, by bit: $lru_moved"
-set pair_high_on [gate NAND2x1 A [lindex $way_off 2] B [lindex $way_off 3] Y -]
+
+# Each new bit and its inverse are one gate behind the root, or two where
+# the root's other polarity is needed. Bit 0 is the pair: with both ways of
+# pair 1 off it is 0, else it is the raw bit or 1 when both ways of pair 0
+# are off (the two never together).
+set pair_high_off [gate NOR2x1 A [lindex $way_on 2] B [lindex $way_on 3] Y -]
+set pair_high_on [gate INVx1 A $pair_high_off Y -]
 set pair_low_off [gate NOR2x1 A [lindex $way_on 0] B [lindex $way_on 1] Y -]
-set inputs [list \
-  [list $pair_high_on $pair_low_off] \
-  [list [lindex $way_on 1] [lindex $way_off 0]] \
-  [list [lindex $way_on 3] [lindex $way_off 2]]]
-foreach raw $lru pair $lru_new input $inputs {
-  lassign $pair new new_n
-  lassign $input when_set when_clear
-  gate AO22x1 A1 $raw A2 $when_set B1 [gate INVx1 A $raw Y -] B2 $when_clear Y $new
-  gate INVx1 A $new Y $new_n
+set pair_low_on [gate INVx1 A $pair_low_off Y -]
+lassign [lindex $roots 0] root inversions
+lassign [lindex $lru_new 0] new new_n
+if {$inversions} {
+  # root = ~bit: pair = ~((root & pair_low_on) | pair_high_off)
+  gate AOI21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new
+  gate AO21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new_n
+} else {
+  # root = bit: pair = (root | pair_low_off) & pair_high_on
+  gate OA21x2 A1 $root A2 $pair_low_off B $pair_high_on Y $new
+  gate OAI21x1 A1 $root A2 $pair_low_off B $pair_high_on Y $new_n
+}
+# bits 1 and 2: the raw bit when its way is on, else the other way of the pair
+foreach bit {1 2} when_set [list [lindex $way_on 1] [lindex $way_on 3]] when_clear [list [lindex $way_off 0] [lindex $way_off 2]] {
+  lassign [lindex $roots $bit] root inversions
+  lassign [lindex $lru_new $bit] new new_n
+  set other [gate INVx1 A $root Y -]
+  if {$inversions} {
+    set raw $other
+    set raw_n $root
+  } else {
+    set raw $root
+    set raw_n $other
+  }
+  gate AO22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new
+  gate AOI22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new_n
 }
 
 # Blocked ways. Synthesis computes "blocked" (ways 0 to 2) or its inverse
