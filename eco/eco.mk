@@ -7,7 +7,7 @@ ECO_SRC := $(ECO)/src
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
 
-.PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff
+.PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff eco-paths
 
 eco-src: $(ECO)/design.json
 eco-synth: $(ECO)/1_synth.v
@@ -106,3 +106,12 @@ eco-copies: $(BUILD)/1_synth.v macro-libs
 eco-handoff: $(BUILD)/7_final_instances.tsv
 	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb VIEW_SIGNOFF=build/signoff/l1d-1.1 handoff
 	python3 eco/mark_cells.py $(BUILD)/7_final_instances.tsv $(ECO)/7_final_instances.tsv $(ECO)/views/l1d_added_cells.png
+
+# the hit path at SS, from the tag macros to the half-line registers, on
+# release 1.0's and release 1.1's extracted layouts (each from its views' SPEF)
+eco-paths: $(FINAL).odb $(VIEWS)/$(DESIGN)_SS.spef $(ECO)/7_final.odb $(ECO)/views/$(DESIGN)_SS.spef
+	IN_DB=$(FINAL).odb SPEF=$(VIEWS)/$(DESIGN)_SS.spef SDC=$(SDC) \
+	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.0.txt
+	IN_DB=$(ECO)/7_final.odb SPEF=$(ECO)/views/$(DESIGN)_SS.spef SDC=$(SDC) \
+	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.1.txt
+	grep -h '^path report' $(ECO_REPORTS)/hit_path_1.0.txt $(ECO_REPORTS)/hit_path_1.1.txt
