@@ -459,16 +459,32 @@ set pair_high_off [gate NOR2x1 A [lindex $way_on 2] B [lindex $way_on 3] Y -]
 set pair_high_on [gate INVx1 A $pair_high_off Y -]
 set pair_low_off [gate NOR2x1 A [lindex $way_on 0] B [lindex $way_on 1] Y -]
 set pair_low_on [gate INVx1 A $pair_low_off Y -]
+# a polarity that no pin reads gets no gate
+proc driven {net} {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    return 0
+  }
+  return 1
+}
 lassign [lindex $roots 0] root inversions
 lassign [lindex $lru_new 0] new new_n
 if {$inversions} {
   # root = ~bit: pair = ~((root & pair_low_on) | pair_high_off)
-  gate AOI21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new
-  gate AO21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new_n
+  if {[driven $new]} {
+    gate AOI21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new
+  }
+  if {[driven $new_n]} {
+    gate AO21x1 A1 $root A2 $pair_low_on B $pair_high_off Y $new_n
+  }
 } else {
   # root = bit: pair = (root | pair_low_off) & pair_high_on
-  gate OA21x2 A1 $root A2 $pair_low_off B $pair_high_on Y $new
-  gate OAI21x1 A1 $root A2 $pair_low_off B $pair_high_on Y $new_n
+  if {[driven $new]} {
+    gate OA21x2 A1 $root A2 $pair_low_off B $pair_high_on Y $new
+  }
+  if {[driven $new_n]} {
+    gate OAI21x1 A1 $root A2 $pair_low_off B $pair_high_on Y $new_n
+  }
 }
 # bits 1 and 2: the raw bit when its way is on, else the other way of the pair
 foreach bit {1 2} when_set [list [lindex $way_on 1] [lindex $way_on 3]] when_clear [list [lindex $way_off 0] [lindex $way_off 2]] {
@@ -482,8 +498,12 @@ foreach bit {1 2} when_set [list [lindex $way_on 1] [lindex $way_on 3]] when_cle
     set raw $root
     set raw_n $other
   }
-  gate AO22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new
-  gate AOI22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new_n
+  if {[driven $new]} {
+    gate AO22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new
+  }
+  if {[driven $new_n]} {
+    gate AOI22x1 A1 $raw A2 $when_set B1 $raw_n B2 $when_clear Y $new_n
+  }
 }
 
 # Blocked ways. Synthesis computes "blocked" (ways 0 to 2) or its inverse
@@ -507,6 +527,36 @@ foreach {way cell_name polarity} {0 _47603_ blocked 1 _47624_ blocked 2 _51108_ 
     gate AND2x2 A $old B [lindex $way_on $way] Y $new
   }
 }
+
+# gates whose output no pin reads go again, until none is left
+set swept 0
+while 1 {
+  set unread {}
+  foreach name $added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match eco_cell_* $name]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      lappend unread $inst
+    }
+  }
+  if {$unread eq {}} {
+    break
+  }
+  foreach inst $unread {
+    set output [[$inst findITerm Y] getNet]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set added [lsearch -all -inline -not -exact $added $name]
+    incr swept
+  }
+}
+puts $channel "gates without a reader removed: $swept"
 
 # --- places ---
 # Each new cell starts at the mean place of the cells that it connects to,
