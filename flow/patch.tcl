@@ -410,7 +410,11 @@ source $::env(PATCH_SWAPS)
 set block [ord::get_db_block]
 foreach swap $swaps {
   lassign $swap name master_name
+  # the timer's names drop the escapes that the database keeps
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "apply: no cell $name or master $master_name"
