@@ -156,6 +156,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass; 0 router markers after 8 iterations
      - 9,666
      - 14-rebuild.rst
+   * - 15
+     - frozen RTL rebuilt from an empty build/ (release 1.0), then way disable as a netlist patch of its 6_2_eco.odb (release 1.1: 140 cells added, 0 moved)
+     - 1.0: full sign-off (SIGNOFF PASS, 29 checks); 1.1: held-net route of the changed nets, not converged, no sign-off
+     - 1.0: +27.3 (sign-off); 1.1: +13.6 (flow's extraction)
+     - 0
+     - 1.0: +3.0 at FF, +7.4 at SS (sign-off); 1.1: -16.1 at FF, -8.2 at SS (flow's extraction)
+     - 0
+     - 1.0: sign-off's drc, routing and LVS pass; 1.1: 20 markers on rerouted nets (router's checker)
+     - 9,666
+     - 15-way-disable.rst
 
 Release 1.0
 -----------

@@ -4,7 +4,9 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 14](runs/14-rebuild/layout-routed-small.png)
 
-The block is **signed off**, and **release 1.0** is declared at commit c8e79d0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF, skew 76.4 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
+Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database; it is **not signed off** and not declared (run 15, runs/15-way-disable.rst).
+
+The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF, skew 76.4 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
 ## Targets and results
 
@@ -57,11 +59,53 @@ Figures of the run: 52,400 endpoints timed, 98.1 mW at the virus workload, 9,665
 
 Release 1.0 is the layout of run 14 at commit c8e79d0: the GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode that `make views` writes to build/l1d/views/, with the IR and activity views of `make handoff`. doc/integration.rst tells chip integration how to place and supply the block. The release is rebuilt by `make signoff` from a checkout of that commit.
 
+## Release 1.1
+
+Release 1.1 adds way disable. Software turns off the ways that hold a macro that BIST failed, in the register `WAY_OFF` at 0x00C, and the cache runs on the others with the same hit latencies (Interface chapter, sections Registers and Resets; the repair sequence is in the integration notes). It is a functional ECO on release 1.0's routed database, in the form that the requirements give for an ECO:
+
+- rtl/ and every stage up to the threshold-swap ECO stage (build/l1d/6_2_eco.odb) are release 1.0's, so `make` still builds release 1.0 from them;
+- the RTL and bench changes are eco/way_disable.patch, which `make eco-src` applies to a copy in build/l1d-1.1/src;
+- eco/way_disable.tcl patches 6_2_eco.odb with 21 flops and about 120 gates, legalizes only the new cells, and routes the changed nets with every other net held (eco/eco.mk: `make eco-layout`, then `eco-finish`, `eco-views`, `eco-handoff`);
+- signoff/l1d-1.1.toml signs it off with the same locked limits and a `[frozen]` table against build/l1d/6_2_eco.odb.
+
+`make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
+
+Run 15 built release 1.0 again from an empty build/ in a clean clone and the ECO on it (runs/15-way-disable.rst). What stands:
+
+| item | result | from |
+|---|---|---|
+| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.378% of lines and 99.07% of branches, mutants 27 of 30 and 20 of 20 | `signoff run signoff/l1d-1.1.toml --only design,bench,coverage,mutants`, run 15 and `make ci` |
+| patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 |
+| virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information; the drop has not been analysed) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
+| equivalence, rtl, frozen, crossings, gatesim of the patched netlist | all pass, on run 14's layout before detailed route | run 15, runs/15-way-disable.rst, section Sign-off |
+| cells added, resized, removed, moved | 140 (21 flops), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, run 15 |
+| route of the changed nets | did not converge: 286 nets routed, 65 of them released held nets, 20 markers left | run 15 |
+| slack after the route (flow's extraction with via resistance) | setup +13.6 ps at SS, hold -8.2 ps at SS and -16.1 ps at FF | run 15, skew step |
+| skew after the skew step | 74.4 ps at SS (6 leaf buffers to SLVT) | run 15, skew step |
+
+Release 1.1's full sign-off has not run on a routed database.
+
+## Repeatability
+
+Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses, and the order then steers global and detailed route. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat exactly; a repeat of the whole flow under it has not been run. Release 1.0's figures in the two builds are:
+
+| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | spread |
+|---|---|---|---|
+| setup at SS | +24.6 ps | +27.3 ps | 2.7 ps |
+| hold at FF | +3.3 ps | +3.0 ps | 0.3 ps |
+| hold at SS | +9.3 ps | +7.4 ps | 1.9 ps |
+| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 0.8 ps |
+| wire | 903,565 um | 903,628 um | 63 um |
+| static drop on VSS (estimate) | 1.42% | 1.415% | 0.005 points |
+| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | |
+
+`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. The targets table quotes run 14; the table above shows how far two builds of the same scripts differ, which matters most for hold at FF (+3.0 to +3.3 ps).
+
 ## Building and testing
 
 The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator`, Icarus Verilog (`iverilog`, for the scan shift and four-state simulations), a Python with the `klayout` module (`$PYTHON_EXE`, for the GDS) and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 26 bench runs, and prints a closing line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 26 bench runs. For release 1.1 it applies eco/way_disable.patch to a copy, runs `signoff run signoff/l1d-1.1.toml --only design,bench,mutants,coverage` on it and all 34 bench runs of the patched bench (`make eco-bench`, one of them a listed miss in the copy's tb/pending), and prints a closing line of passed and failed checks.
 
 The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage included, and the hand-off views (`ROUTED_DB=...` names another routed database for fill and GDS), then runs `signoff run signoff/l1d.toml` and the project's own checks for what signoff does not measure: the scan shift simulation, the four-state simulation, the scan chain, utilization, SLVT and skew checks, the floorplan check and the check of the macro Liberty copy. Each own check runs its bad cases too. An own check that fails is open only under a row of its key in signoff/pending. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. After the sign-off, whatever its verdict, `make handoff` draws the activity and IR views from its power and IR tables.
 
@@ -77,8 +121,11 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
 | `make check-views` | the activity and IR generators on a small hand-made layout, then their 11 bad inputs |
+| `make eco-src`, `eco-synth`, `eco-bench` | release 1.1's patched copy of the RTL and bench, its synthesis (the netlist that equivalence compares with) and its 34 bench runs |
+| `make eco-layout`, `eco-finish`, `eco-views`, `eco-handoff` | release 1.1's netlist patch on 6_2_eco.odb, its route, skew step and reports (build/l1d-1.1/), fill and GDS, views, and the IR, activity and marked-cell pictures |
+| `make eco-copies`, `eco-paths` | the gates of release 1.0's netlist that carry the signals the patch changes (eco/copies.py); the SS hit path from the tag macros to the half-line registers on both releases |
 | `make ci` | the CI checks |
-| `make signoff` | every stage, the views and the full sign-off |
+| `make signoff` | every stage, release 1.1's ECO, the views and the full sign-off of both releases |
 
 `build/` is created by the flow; it may be a link to a cache folder.
 
@@ -92,7 +139,10 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.4 mW) leaves out 4.61 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
-- signoff/pending lists no item.
+- Release 1.1 is not signed off. The route of its changed nets with every other net held did not converge, and its layout misses hold by 16.1 ps at FF and 8.2 ps at SS in the flow's extraction (run 15). signoff/pending lists both under l1d-1.1. The leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch. The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
+- With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The figure is information only, and the cause of the drop has not been analysed.
+- signoff/pending lists no item of release 1.0.
 - Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its terms is left out. `+test=p2_terms` leaves no entry of slack and fails on a copy without the entries in use, without the store in S2, without the window's stores (as a whole and entry by entry) and with the request of the next cycle left out. Two terms are still shown by no sequence: the assumed request of the current cycle, whose copy loses no store and fails only on the probe's count, and the reissued store, which the run never parks. invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 26 runs in 34.8 s at a load average of about 13.
 - The pipeline model follows the RTL's registered ready, drain choice and fill choice. It now takes the parked accesses and the free store-buffer entries at the start of the cycle, as the RTL does, and passed in 260 of the 300 s allowed, but one of four runs on a loaded machine reached the limit (Protocol models chapter, section Results). At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
 - Three mutants in the 'all' draw survive sign-off's mutant check, which runs the first twelve bench runs with sign-off's own macro models (Verification chapter, section Mutants). A BIST comparator stuck at 'no mismatch' changes nothing while every macro works. `+test=bist_fault` plants a stuck cell in each of the bench's own macro models in turn and fails on that mutant, but it cannot run on sign-off's models, which take no fault. The Registers section of the Interface chapter now states what the RTL does with INJECT: it inverts the check of every BIST read of its macro (FAIL collects the comparison XORed with INJECT). An inverted clock at one set's replacement-state clock gate loads the same value half a cycle early, and every read in that cycle takes the bypass, so no sequence changes the victim. Store-buffer entry 3 left out of the drain choice changes only the drain timing, which the interface leaves free. `+test=victim` checks every written-back victim against the pseudo-LRU of the Microarchitecture chapter.
