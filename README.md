@@ -70,7 +70,7 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 
 `make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
 
-Run 15 built release 1.0 again from an empty build/ in a clean clone and the ECO on it (runs/15-way-disable.rst). What stands:
+Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 63657af) and the ECO on it with the scripts of commit fbce198 (runs/15-way-disable.rst). What stands:
 
 | item | result | from |
 |---|---|---|
