@@ -629,8 +629,15 @@ foreach inst $new_cells {
 }
 
 # --- clock ---
-# All new flops of a clock hang on one leaf net of it, near their mean place,
-# chosen among the nearest leaf nets as the one whose latest sink is earliest.
+# The new pclk flops stand together beside the APB registers and hang on one
+# leaf net of pclk, near their mean place. The new clk flops stand where their
+# logic, up to 75 um apart. In run 15 one leaf net took all of them: routed,
+# it had 139 um of wire, its farthest flop's clock came 16.5 ps after the
+# driver's output at FF, and scan inputs of the new flops missed hold by up
+# to 16.1 ps. So
+# each clk flop hangs on a leaf net of its own choice, near it. Either way the
+# net is chosen among the nearest three leaf nets as the one whose latest
+# sink is earliest, so that the new sinks do not extend the latest arrival.
 proc leaf_nets {pattern} {
   return [lmap net [[ord::get_db_block] getNets] {
     if {[string match $pattern [$net getName]]} { set net } else { continue }
@@ -645,6 +652,23 @@ proc latest_sink {net} {
     }
   }
   return $latest
+}
+# the leaf net for a place: among the three whose drivers are nearest to it,
+# the one whose latest sink is earliest
+proc leaf_choice {pattern x y} {
+  set candidates {}
+  foreach net [leaf_nets $pattern] {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      continue
+    }
+    lassign [[$source getInst] getLocation] driver_x driver_y
+    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+  }
+  set nearest [lrange [lsort -integer -index 0 $candidates] 0 2]
+  return [lsort -real -index 0 [lmap entry $nearest {
+    list [latest_sink [lindex $entry 1]] [lindex $entry 1] [lindex $entry 0]
+  }]]
 }
 set new_flops [lmap inst $new_cells { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else { continue } }]
 set clock_report {}
@@ -661,35 +685,30 @@ foreach {clock pattern} {clk clknet_leaf_*_clk_regs pclk clknet_*_leaf_pclk} {
       lappend flops $inst
     }
   }
-  set sum_x 0
-  set sum_y 0
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $flops]}]
-  set y [expr {$sum_y / [llength $flops]}]
-  set candidates {}
-  foreach net [leaf_nets $pattern] {
-    set source [driver $net]
-    if {$source eq "NULL"} {
-      continue
+  if {$clock eq "pclk"} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
-    lassign [[$source getInst] getLocation] driver_x driver_y
-    lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
+    set groups [list [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $flops]]
+  } else {
+    set groups [lmap inst $flops { list {*}[$inst getLocation] [list $inst] }]
   }
-  set nearest [lrange [lsort -integer -index 0 $candidates] 0 4]
-  set choices [lsort -real -index 0 [lmap entry $nearest {
-    list [latest_sink [lindex $entry 1]] [lindex $entry 1] [lindex $entry 0]
-  }]]
-  lassign [lindex $choices 0] latest net distance
-  foreach inst $flops {
-    [$inst findITerm CLK] connect $net
+  foreach group $groups {
+    lassign $group x y members
+    set choices [leaf_choice $pattern $x $y]
+    lassign [lindex $choices 0] latest net distance
+    foreach inst $members {
+      [$inst findITerm CLK] connect $net
+    }
+    set what [expr {[llength $members] == 1 ? [[lindex $members 0] getName] : "[llength $members] flops"}]
+    lappend clock_report "$clock: $what on [$net getName], latest sink [format %.1f $latest] ps,\
+      driver [format %.1f [ord::dbu_to_microns $distance]] um away;\
+      nearest leaf nets' latest sinks [lmap entry $choices { format %.1f [lindex $entry 0] }]"
   }
-  lappend clock_report "$clock: [llength $flops] flops on [$net getName], latest sink [format %.1f $latest] ps,\
-    driver [format %.1f [ord::dbu_to_microns $distance]] um from the flops' mean place;\
-    nearest leaf nets' latest sinks [lmap entry $choices { format %.1f [lindex $entry 0] }]"
 }
 puts $channel [join $clock_report \n]
 
@@ -979,6 +998,8 @@ write_db $out_db
 set channel_nets [open $nets_file w]
 puts $channel_nets "# written by eco/way_disable.tcl"
 puts $channel_nets [list set destroyed $destroyed]
+# new and resized cells, whose shapes the route step keeps clear of held wires
+puts $channel_nets [list set placed [concat $added $resized]]
 close $channel_nets
 puts $channel "cells added:"
 foreach name $added {

@@ -303,6 +303,8 @@ write_db $out_db
 set channel_nets [open $nets_file w]
 puts $channel_nets "# written by flow/patch.tcl (repair step)"
 puts $channel_nets [list set destroyed $destroyed]
+# new and resized cells, whose shapes the route step keeps clear of held wires
+puts $channel_nets [list set placed [concat $added $resized]]
 close $channel_nets
 puts $channel "cells added:"
 foreach name $added {

@@ -5,9 +5,12 @@
 # found 22 corner-spacing markers on M2 and M3, each between a rerouted net
 # and its neighbour. So after each round the output copy, in which every net
 # is regular again, goes through the router's own checker (drt::check_drc)
-# around each rerouted net. A held net that a marker names is released in the
-# next round; markers between rerouted nets alone send the route to its last
-# round, which runs the router to its end.
+# around each rerouted net. A marker counts if it names a rerouted net or a
+# new or resized cell (the repair step's "placed" list): in run 15's route,
+# markers between held wires and new scan flops, which have M2 shapes, named
+# no rerouted net and went uncounted. A held net that a counted marker names
+# is released in the next round; markers between rerouted nets alone send
+# the route to its last round, which runs the router to its end.
 #
 # Run as: openroad -python -exit flow/patch_check.py, with IN_DB (the round's
 # output), REPORTS, PATCH_NETS, PATCH_ROUND and PATCH_RELEASE in the
@@ -56,6 +59,10 @@ if os.path.exists(release_file):
 rerouted = sorted(changed | set(released))
 if not changed:
     fail(f"no changed nets in {nets_file}")
+placed = set(tcl("join $placed \\n").split("\n")) - {""}
+if any(block.findInst(name) is None for name in placed):
+    fail(f"cells listed as placed are not in {in_db}")
+placed |= {name.replace("\\", "") for name in placed}
 
 # a box around each rerouted net's wires, 1 um wider on every side
 margin = block.getDbUnitsPerMicron()
@@ -89,27 +96,29 @@ for index, (x1, y1, x2, y2) in enumerate(boxes):
         text = lines.read()
     for entry in text.split("violation type:")[1:]:
         kind = entry.split("\n")[0].strip()
-        sources, where = [], ""
+        sources, cells, where = [], [], ""
         for line in entry.split("\n"):
             line = line.strip()
             if line.startswith("srcs:"):
                 sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+                cells = [source[5:] for source in line.split()[1:] if source.startswith("inst:")]
             elif line.startswith("bbox"):
                 where = line
-        markers.append((kind, tuple(sorted(sources)), where))
+        markers.append((kind, tuple(sorted(sources)), tuple(sorted(cells)), where))
 
 # markers that touch a rerouted net; the others were in the layout before
 names = set(rerouted) | {name.replace("\\", "") for name in rerouted}
-touching = sorted({marker for marker in markers if any(source in names or source.replace("\\", "") in names
-                                                       for source in marker[1])})
+touching = sorted({marker for marker in markers
+                   if any(source in names or source.replace("\\", "") in names for source in marker[1])
+                   or any(cell in placed or cell.replace("\\", "") in placed for cell in marker[2])})
 held = sorted({source for marker in touching for source in marker[1]
                if source not in names and source.replace("\\", "") not in names and source not in ("VDD", "VSS")})
 
 with open(f"{reports}/6_3_patch.txt", "a") as report:
     report.write(
         f"check of round {round_index} (flow/patch_check.py, drt::check_drc around {len(rerouted)} rerouted nets):\n"
-        f"  markers in the boxes: {len(set(markers))}, touching a rerouted net: {len(touching)}\n"
-        + "".join(f"    {kind}: {' and '.join(sources)} {where}\n" for kind, sources, where in touching[:40])
+        f"  markers in the boxes: {len(set(markers))}, touching a rerouted net or a new or resized cell: {len(touching)}\n"
+        + "".join(f"    {kind}: {' and '.join(sources + cells)} {where}\n" for kind, sources, cells, where in touching[:40])
         + f"  held nets that they name: {len(held)} {held}\n"
     )
     if touching and round_index < last_round:

@@ -9,20 +9,31 @@
 # reach.
 #
 # The database is read twice. In the first copy, which the router works on,
-# each signal net that keeps its wires becomes a special net whose special
-# wires copy its wire shapes: segments, vias and the router's patches. The
-# router sees special wires as fixed shapes of their nets and routes only the
-# regular nets without wires, which are the changed ones. Three faults of the
-# installed router bear on this copy: it stops (DRT-0218) on the guides of
-# nets whose pins it does not route, so the held nets' guides are removed
-# there; it crashes while it writes access points back (SIGSEGV in
-# dbITerm::setAccessPoint) unless the stored access points are cleared
-# first; and it removes the held nets' own wires when it writes its result.
-# So the first copy is not the output. The output is the second copy, as the
-# repair step wrote it, with only the rerouted nets' new wires appended from
-# the first; every other net's wires, guides and access points are the
-# repair step's, and the step checks that each held wire is the same, entry
-# for entry, as before.
+# each signal net that keeps its wires becomes a special net without wires,
+# and each of its wire shapes (segments, the boxes of its vias, and the
+# router's patches) becomes an obstruction of the block. The router routes
+# only the regular nets without wires, which are the changed ones, and checks
+# their new wires against the obstructions with the layer's rules. An earlier
+# form of this step held the shapes as the nets' special wires instead; the
+# router's checker then saw neither shorts nor corner spacing against them
+# (on run 15's routed ECO, drt::check_drc around three markers found 18 with
+# every net regular, and 4 with the held nets as special wires), and the
+# rounds below never converged. Three faults of the installed router bear on
+# this copy: it stops (DRT-0218) on the guides of nets whose pins it does not
+# route, so the held nets' guides are removed there; it crashes while it
+# writes access points back (SIGSEGV in dbITerm::setAccessPoint) unless the
+# stored access points are cleared first; and it would remove the held
+# nets' own wires when it writes its result. So the first copy is not the
+# output. The output is the second copy, as the repair step wrote it, with
+# only the rerouted nets' new wires appended from the first; every other
+# net's wires, guides and access points are the repair step's, and the step
+# checks that each held wire is the same, entry for entry, as before.
+#
+# A new or resized cell may stand under a held wire: ASAP7's scan flop has
+# pins and obstructions on M2. Such a wire can only move, so each held net
+# with a shape on a layer of a new or resized cell's shapes, closer to one of
+# them than twice the layer's minimum spacing, is released (routed again) in
+# the first round. The repair step lists those cells as "placed".
 #
 # Run as: openroad -python -exit flow/patch_route.py, with IN_DB, OUT_DB,
 # REPORTS, PATCH_NETS (the repair step's list of changed nets), PATCH_ROUND
@@ -148,11 +159,15 @@ def tcl(command):
     return result
 
 
-# the changed nets, as the repair step listed them
+# the changed nets and the new or resized cells, as the repair step listed them
 tcl(f"source {nets_file}")
 changed = set(tcl("join $destroyed \\n").split("\n")) - {""}
 if not changed:
     fail(f"no changed nets in {nets_file}")
+placed_names = set(tcl("join $placed \\n").split("\n")) - {""}
+placed_insts = [block.findInst(name) for name in sorted(placed_names)]
+if None in placed_insts:
+    fail(f"cells listed as placed are not in {in_db}")
 
 # Rounds. A marker that the router cannot clear lies between a new wire and
 # a held one, since the router may not move held wires. Each held net that
@@ -215,27 +230,125 @@ def wire_guides(name):
 
 
 def marker_nets(drc_report):
-    """The nets that the router's markers name, from its report."""
+    """The nets that the router's markers name, from its report, and the
+    places of the markers that name an obstruction: (layer, x1, y1, x2, y2)
+    in database units."""
     names = set()
     markers = 0
+    places = []
+    sources = []
+    scale = block.getDbUnitsPerMicron()
     with open(drc_report) as lines:
         for line in lines:
             line = line.strip()
             if line.startswith("violation type:"):
                 markers += 1
             elif line.startswith("srcs:"):
-                for source in line.split()[1:]:
+                sources = line.split()[1:]
+                for source in sources:
                     if source.startswith("net:"):
                         names.add(source[4:])
-                    elif not source.startswith(("inst:", "iterm:", "bterm:", "obs:", "blockage:")):
+                    elif not source.startswith(("inst:", "iterm:", "bterm:", "obs:", "blockage:", "obstruction:")):
                         fail(f"unknown marker source {source} in {drc_report}")
-    return markers, names
+            elif line.startswith("bbox") and any(source.startswith("obstruction:") for source in sources):
+                found = re.match(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$", line)
+                if not found:
+                    fail(f"unparsed marker place '{line}' in {drc_report}")
+                x1, y1, x2, y2 = (round(float(value) * scale) for value in found.groups()[:4])
+                places.append((found.group(5), x1, y1, x2, y2))
+    return markers, names, places
+
+
+def nets_at(places):
+    """The held nets (as the output copy holds them) with a shape on the
+    layer of a marker, within twice the layer's minimum spacing of it."""
+    found = set()
+    for net in out_block.getNets():
+        name = net.getName()
+        if name not in signatures:
+            continue
+        for layer, x1, y1, x2, y2 in held_boxes(*wire_shapes(net)):
+            for place_layer, px1, py1, px2, py2 in places:
+                if layer.getName() != place_layer:
+                    continue
+                bloat = 2 * layer.getSpacing()
+                if x1 < px2 + bloat and px1 - bloat < x2 and y1 < py2 + bloat and py1 - bloat < y2:
+                    found.add(name)
+    return found
+
+
+def cell_shapes(inst):
+    """The shapes of a cell's pins and obstructions on routing and cut
+    layers, placed: (layer, x1, y1, x2, y2)."""
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    x0, y0 = inst.getLocation()
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX", "MY", "R180"):
+        fail(f"cell {inst.getName()} has orientation {orient}")
+    boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    boxes += list(master.getObstructions())
+    shapes = []
+    for box in boxes:
+        layer = box.getTechLayer()
+        if layer is None or layer.getType() not in ("ROUTING", "CUT"):
+            continue
+        x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if orient in ("MY", "R180"):
+            x1, x2 = width - x2, width - x1
+        if orient in ("MX", "R180"):
+            y1, y2 = height - y2, height - y1
+        shapes.append((layer.getName(), x0 + x1, y0 + y1, x0 + x2, y0 + y2))
+    return shapes
+
+
+# the placed cells' shapes, bloated by twice the layer's minimum spacing, in
+# buckets of 1 um
+BUCKET = block.getDbUnitsPerMicron()
+cell_buckets = {}
+for inst in placed_insts:
+    for layer_name, x1, y1, x2, y2 in cell_shapes(inst):
+        bloat = 2 * db_tech.findLayer(layer_name).getSpacing()
+        box = (x1 - bloat, y1 - bloat, x2 + bloat, y2 + bloat)
+        for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+            for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+                cell_buckets.setdefault((layer_name, bx, by), []).append(box)
+
+
+def touches_cells(layer_name, x1, y1, x2, y2):
+    for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+        for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+            for cx1, cy1, cx2, cy2 in cell_buckets.get((layer_name, bx, by), ()):
+                if x1 < cx2 and cx1 < x2 and y1 < cy2 and cy1 < y2:
+                    return True
+    return False
+
+
+def held_boxes(segments, vias, patches):
+    """A held net's shapes as boxes: (layer, x1, y1, x2, y2)."""
+    boxes = [(layer, x1, y1, x2, y2) for layer, x1, y1, x2, y2 in segments + patches]
+    for via, x, y in vias:
+        for box in via.getBoxes():
+            boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return boxes
+
+
+def release(net, name):
+    """A held net to route again, with guides along its wires and over its
+    pins: the guides stored with it, which the router updated in the full
+    route, stopped the router (DRT-0218)."""
+    net.clearGuides()
+    for layer_name, x1, y1, x2, y2 in sorted(wire_guides(name)):
+        layer = db_tech.findLayer(layer_name)
+        odb.dbGuide_create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
+    odb.dbWire_destroy(net.getWire())
 
 
 start = time.time()
 held = 0
 signatures = {}
-counts = {"segments": 0, "vias": 0, "patches": 0}
+counts = {"segments": 0, "vias": 0, "patches": 0, "obstructions": 0}
+cleared = []
 unrouted_others = []
 for net in block.getNets():
     if net.isSpecial():
@@ -254,22 +367,18 @@ for net in block.getNets():
             changed.add(name)
         continue
     if name in released:
-        # routed again, with guides along its wires and over its pins: the
-        # guides stored with it, which the router updated in the full route,
-        # stopped the router (DRT-0218)
-        net.clearGuides()
-        for layer_name, x1, y1, x2, y2 in sorted(wire_guides(name)):
-            layer = db_tech.findLayer(layer_name)
-            odb.dbGuide_create(net, layer, layer, odb.Rect(x1, y1, x2, y2), False)
-        odb.dbWire_destroy(wire)
+        release(net, name)
         continue
-    signatures[name] = wire_signature(wire)
     segments, vias, patches = wire_shapes(net)
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for layer, x1, y1, x2, y2 in segments + patches:
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
-    for via, x, y in vias:
-        odb.dbSBox_create(swire, via, x, y, "NONE")
+    boxes = held_boxes(segments, vias, patches)
+    if any(touches_cells(layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in boxes):
+        release(net, name)
+        cleared.append(name)
+        continue
+    signatures[name] = wire_signature(net.getWire())
+    for layer, x1, y1, x2, y2 in boxes:
+        odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+    odb.dbWire_destroy(net.getWire())
     # the router reads the guides of every net, special or not, and stops
     # (DRT-0218) on those of a net whose pins it does not route
     net.clearGuides()
@@ -278,16 +387,19 @@ for net in block.getNets():
     counts["segments"] += len(segments)
     counts["vias"] += len(vias)
     counts["patches"] += len(patches)
+    counts["obstructions"] += len(boxes)
 hold_time = time.time() - start
 # the check step reads the release list for the nets that it boxes
-if unrouted_others:
+if unrouted_others or cleared:
     with open(release_file, "a") as lines:
-        lines.writelines(f"{name}\n" for name in unrouted_others if name not in released)
+        lines.writelines(f"{name}\n" for name in unrouted_others + cleared if name not in released)
+released += cleared
 missing = [name for name in released if block.findNet(name) is None]
 if missing:
     fail(f"released nets not in the database: {missing[:5]}")
-print(f"patch route: round {round_index}: {held} nets held ({counts}), "
-      f"{len(changed)} changed and {len(released)} released nets to route, {hold_time:.0f} s")
+print(f"patch route: round {round_index}: {held} nets held as obstructions ({counts}), "
+      f"{len(changed)} changed and {len(released)} released nets to route "
+      f"({len(cleared)} of them under or beside {len(placed_insts)} new or resized cells), {hold_time:.0f} s")
 
 # the stored access points, which the router would otherwise fail to
 # write back (the pin access index of each master as its instances use it)
@@ -312,18 +424,21 @@ route_start = time.time()
 tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1")
 route_time = time.time() - route_start
 violations = int(tcl("detailed_route_num_drvs"))
-markers, names = marker_nets(drc_report) if violations else (0, set())
+markers, names, places = marker_nets(drc_report) if violations else (0, set(), [])
 if markers != violations:
     fail(f"the router counts {violations} violations and its report {drc_report} has {markers}")
 held_names = set(signatures)
+# a held net appears in a marker as an obstruction: found by its shapes
+names |= nets_at(places) if places else set()
 # the report escapes brackets as odb does; a name without them is tried too
 to_release = sorted({name if name in held_names else name.replace("\\", "") for name in names} & held_names)
 
 report = open(f"{reports}/6_3_patch.txt", "a")
 report.write(
     f"route step (flow/patch_route.py), round {round_index}:\n"
-    f"  nets held as special wires: {held} (segments {counts['segments']}, vias {counts['vias']}, "
-    f"patches {counts['patches']}), in {hold_time:.0f} s\n"
+    f"  nets held as obstructions: {held} (segments {counts['segments']}, vias {counts['vias']}, "
+    f"patches {counts['patches']}; obstructions {counts['obstructions']}), in {hold_time:.0f} s\n"
+    f"  held nets released under or beside the {len(placed_insts)} new or resized cells: {len(cleared)} {cleared}\n"
     f"  nets routed: {len(changed)} changed ({len(unrouted_others)} of them without wires, though not listed) "
     f"and {len(released)} released {released}\n"
     f"  detailed route on {threads} threads, {end_iteration} iterations at most: {route_time / 60:.1f} minutes, "
