@@ -395,6 +395,8 @@ Release 1.1 adds seven runs and a probe assertion for way disable. They are part
      - all results. ``FIGURE way_off_accesses_per_cycle`` is printed for information and has no limit.
      - way disable under the virus
 
+The virus visits the four lines of each set in turn (set = access index modulo 256, line = index / 256 modulo 4), 1,024 lines in all, so its working set is the whole cache. With a way off, three ways hold four lines per set and about half the accesses miss under the tree pseudo-LRU: run 15's log of ``+test=virus_way_off`` reads 20,480 accesses in 139,249 cycles with 10,080 refills, where ``+test=virus`` reads 20,480 accesses in 21,451 cycles with none. The 117,798 extra cycles are about 11.7 cycles a refill. That is the drop from 0.955 to 0.147 accesses per cycle; it follows from the workload. Both runs end in BENCH PASS.
+
 ``l1d_probe`` of the copy holds the assertion that ``way_off`` in ``l1d_apb_regs`` changes only at the end of the last cycle of the sweep (``sweep_end``), apart from the clear while both the core reset and the synchronized APB reset are asserted, and that it never has all four bits set. With a way off, the probe also fails a run when the way select names an off way, when a valid tag or data is written into an off way outside BIST, when an invalidate lookup finds an off way, or when a store-buffer entry holds one.
 
 The two repair runs and ``way_off_presetn`` plant faults, so they fail at once when fewer than all 12 macro models can take one, as ``bist_fault`` does. ``way_off_presetn`` also reads the sweep position from the probe and fails when the probe is not bound. These runs therefore run only in ``tb/run.sh`` of the copy, and sign-off's bench check of release 1.1 runs the same twelve runs as that of release 1.0. The Results section below covers release 1.0 only.

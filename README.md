@@ -76,7 +76,7 @@ Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 636
 |---|---|---|
 | patched copy: design, bench (12 runs), coverage, mutants | pass; 99.378% of lines and 99.07% of branches, mutants 27 of 30 and 20 of 20 | `signoff run signoff/l1d-1.1.toml --only design,bench,coverage,mutants`, run 15 and `make ci` |
 | patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 |
-| virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information; the drop has not been analysed) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
+| virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information: 10,080 of 20,480 accesses refill, see the Verification chapter) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
 | equivalence, rtl, frozen, crossings, gatesim of the patched netlist | all pass, on run 14's layout before detailed route | run 15, runs/15-way-disable.rst, section Sign-off |
 | cells added, resized, removed, moved | 140 (21 flops), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, run 15 |
 | route of the changed nets | did not converge: 286 nets routed, 65 of them released held nets, 20 markers left | run 15 |
@@ -141,7 +141,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
 - Release 1.1 is not signed off. The route of its changed nets with every other net held did not converge, and its layout misses hold by 16.1 ps at FF and 8.2 ps at SS in the flow's extraction (run 15). signoff/pending lists both under l1d-1.1. The leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch. The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
 - In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
-- With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The figure is information only, and the cause of the drop has not been analysed.
+- With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The virus's working set is the whole cache, four lines in every set, so three ways cannot hold it: its log (run 15) counts 10,080 refills in 20,480 accesses, against none with every way on. The figure is information only and has no limit.
 - signoff/pending lists no item of release 1.0.
 - Every Murphi counterexample is a directed bench case of its own (`+test=m1` to `m3`, `p1` to `p5`), as are an invalidate that arrives in the cycle in which another completes (`+test=invalidate_overlap`) and a fill write whose slot, chosen a cycle ahead, goes to a replay or a late page number (`+test=fill_slot`). M1 to M3 fail with the L2 model's rule switched off, and each of the other seven fails on a hand-edited copy of the RTL (Verification chapter, section Directed cases). P1, P3 to P5 and fill_slot count their situation with a probe that only `tb/run.sh` binds into the RTL, so they cannot run on sign-off's netlists. p2 fails when the whole store-buffer reservation is removed but passes when any one of its terms is left out. `+test=p2_terms` leaves no entry of slack and fails on a copy without the entries in use, without the store in S2, without the window's stores (as a whole and entry by entry) and with the request of the next cycle left out. Two terms are still shown by no sequence: the assumed request of the current cycle, whose copy loses no store and fails only on the probe's count, and the reissued store, which the run never parks. invalidate_overlap still reaches its situation exactly as often as its bound (2). `sh tb/run.sh` passes all 26 runs in 34.8 s at a load average of about 13.
 - The pipeline model follows the RTL's registered ready, drain choice and fill choice. It now takes the parked accesses and the free store-buffer entries at the start of the cycle, as the RTL does, and passed in 260 of the 300 s allowed, but one of four runs on a loaded machine reached the limit (Protocol models chapter, section Results). At its cut size the store-buffer overflow assertion cannot fail, so that rule rests on the bench case p2 (Protocol models chapter).
