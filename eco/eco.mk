@@ -7,6 +7,12 @@ ECO_SRC := $(ECO)/src
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
 
+# The finish and views of release 1.1 run as a recursive make with
+# BUILD=$(ECO), which reads this file too. There, $(BUILD)/6_2_eco.odb would
+# name a release 1.0 stage in $(ECO) and rebuild the flow from synthesis in
+# that folder, so the rules below exist only in the top-level make.
+ifeq ($(BUILD),build/$(DESIGN))
+
 .PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff eco-paths
 
 eco-src: $(ECO)/design.json
@@ -115,3 +121,5 @@ eco-paths: $(FINAL).odb $(VIEWS)/$(DESIGN)_SS.spef $(ECO)/7_final.odb $(ECO)/vie
 	IN_DB=$(ECO)/7_final.odb SPEF=$(ECO)/views/$(DESIGN)_SS.spef SDC=$(SDC) \
 	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.1.txt
 	grep -h '^path report' $(ECO_REPORTS)/hit_path_1.0.txt $(ECO_REPORTS)/hit_path_1.1.txt
+
+endif
