@@ -1,11 +1,12 @@
 # Check step of the patch stage's route rounds (see flow/patch_route.py).
 #
-# The router checks a new wire against a held net's special wires, but not
-# for every rule: run 13's held route ended with no marker, and sign-off then
-# found 22 corner-spacing markers on M2 and M3, each between a rerouted net
-# and its neighbour. So after each round the output copy, in which every net
-# is regular again, goes through the router's own checker (drt::check_drc)
-# around each rerouted net. A marker counts if it names a rerouted net or a
+# The router works on a copy in which the held nets' wires are obstructions,
+# and it checks the new wires only as its own search sees them. When the held
+# wires were special wires, it missed rules: run 13's held route ended with no
+# marker, and sign-off then found 22 corner-spacing markers on M2 and M3, each
+# between a rerouted net and its neighbour. So after each round the output
+# copy, in which every net is regular again, goes through the router's own
+# checker (drt::check_drc) around each rerouted net. A marker counts if it names a rerouted net or a
 # new or resized cell (the repair step's "placed" list): in run 15's route,
 # markers between held wires and new scan flops, which have M2 shapes, named
 # no rerouted net and went uncounted. A held net that a counted marker names
