@@ -125,7 +125,20 @@ proc input_net {port} {
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
     return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  if {[llength $loads] == 0} {
+    # A port that release 1.0 does not read has no port buffer. Sign-off's
+    # electrical check wants one between a port and logic, so the new logic
+    # reads the port through a buffer placed at the pin, which the legaliser
+    # then moves to the nearest free site.
+    set name eco_port_buffer_[incr ::eco_index]
+    set buffered [cell BUFx2_ASAP7_75t_L $name A $net Y -]
+    set buffer [$block findInst $name]
+    set pin [$bterm getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffered
+  }
+  error "eco: port $port has [llength $loads] loads and no single port buffer"
 }
 # the logic loads of a net, through buffers
 proc leaf_loads {net} {

@@ -17,8 +17,8 @@ eco_odb = "build/l1d-1.1/7_final.odb"
 [frozen]
 start = "build/l1d/6_2_eco.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*"]
-reason = "the way-disable registers are new flops, hung on existing leaf nets of clk and pclk"
+except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*", "clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk"]
+reason = "the way-disable registers are new flops, hung on existing leaf nets of clk and pclk; the patch stage's skew step swaps leaf buffers of the fill-line clocks to their SLVT twins in place (run 16: six of them, skew 75.5 to 74.4 ps at SS)"
 
 # scan ports in functional mode: the specification budgets them only in shift,
 # so they are held to the load-store unit's budget on the core clock
