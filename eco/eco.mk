@@ -10,7 +10,14 @@ ECO_LOGS := $(ECO)/logs
 # The finish and views of release 1.1 run as a recursive make with
 # BUILD=$(ECO), which reads this file too. There, $(BUILD)/6_2_eco.odb would
 # name a release 1.0 stage in $(ECO) and rebuild the flow from synthesis in
-# that folder, so the rules below exist only in the top-level make.
+# that folder, so the rules below exist only in the top-level make. A make in
+# $(ECO) without ROUTED_DB would build release 1.0's stages there, the
+# synthesis of release 1.0's RTL over the patched netlist first, so it stops.
+ifeq ($(BUILD),$(ECO))
+ifneq ($(origin ROUTED_DB),command line)
+$(error a make with BUILD=$(ECO) needs ROUTED_DB=$(ECO)/6_4_patch.odb)
+endif
+endif
 ifeq ($(BUILD),build/$(DESIGN))
 
 .PHONY: eco-src eco-synth eco-layout eco-finish eco-views eco-bench eco-copies eco-handoff eco-paths

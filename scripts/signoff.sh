@@ -60,7 +60,7 @@ own liberty_strip make check-liberty-strip
 
 # the same own checks on release 1.1, where its layout or RTL differs
 eco=build/l1d-1.1
-own eco_scan_shift make scan-shift BUILD=$eco
+own eco_scan_shift make scan-shift BUILD=$eco ROUTED_DB=$eco/6_4_patch.odb
 own eco_xprop bash scripts/xprop.sh $eco/src/rtl $eco/xprop
 own eco_scan_chains make check-scan METRICS_DB=$eco/7_final.odb METRICS_LOGS=$eco/logs/metrics
 own eco_utilization make check-utilization METRICS_DB=$eco/7_final.odb METRICS_LOGS=$eco/logs/metrics
