@@ -166,6 +166,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 1.0: sign-off's drc, routing and LVS pass; 1.1: 20 markers on rerouted nets (router's checker)
      - 9,666
      - 15-way-disable.rst
+   * - 16
+     - release 1.1's ECO again on run 15's release 1.0: held wires as obstructions, wires under new cells released, each clk flop on its nearest leaf net, port buffers for unread ports (137 cells added, 0 moved)
+     - 1.1: full sign-off (SIGNOFF PASS, 29 checks, every own check passes); 1.0 signed off again in the same run (SIGNOFF PASS, 28 checks)
+     - 1.1: +13.0 (sign-off)
+     - 0
+     - 1.1: +3.0 at FF, +8.5 at SS (sign-off)
+     - 0
+     - 1.1: sign-off's drc, routing and LVS pass; route of 303 nets (223 changed, 80 held nets released) converged in 2 rounds, 0 markers
+     - 9,684
+     - 16-eco-route.rst
 
 Release 1.0
 -----------

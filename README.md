@@ -4,7 +4,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 14](runs/14-rebuild/layout-routed-small.png)
 
-Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database; it is **not signed off** and not declared (run 15, runs/15-way-disable.rst).
+Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. Its layout is **signed off** (SIGNOFF PASS, 29 checks, every own check passing; run 16, runs/16-eco-route.rst) and release 1.1 is declared at commit f2bf538, whose ECO scripts are those of commit 9e325df. The single `make signoff` from an empty build/ that builds both releases has not yet run to its end (What is open).
 
 The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF, skew 76.4 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
@@ -65,25 +65,29 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 
 - rtl/ and every stage up to the threshold-swap ECO stage (build/l1d/6_2_eco.odb) are release 1.0's, so `make` still builds release 1.0 from them;
 - the RTL and bench changes are eco/way_disable.patch, which `make eco-src` applies to a copy in build/l1d-1.1/src;
-- eco/way_disable.tcl patches 6_2_eco.odb with 21 flops and about 120 gates, legalizes only the new cells, and routes the changed nets with every other net held (eco/eco.mk: `make eco-layout`, then `eco-finish`, `eco-views`, `eco-handoff`);
+- eco/way_disable.tcl patches 6_2_eco.odb with 21 flops and 116 other cells, legalizes only the new cells, and routes the changed nets with every other net's wires held as obstructions, releasing the held nets whose wires lie on or beside a new cell (flow/patch_route.py; eco/eco.mk: `make eco-layout`, then `eco-finish`, `eco-views`, `eco-handoff`);
 - signoff/l1d-1.1.toml signs it off with the same locked limits and a `[frozen]` table against build/l1d/6_2_eco.odb.
 
 `make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
 
-Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 63657af) and the ECO on it with the scripts of commit fbce198 (runs/15-way-disable.rst). What stands:
+Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 63657af). Run 16 ran the ECO on that build with the scripts of commit 9e325df and signed it off (runs/16-eco-route.rst). What stands:
 
 | item | result | from |
 |---|---|---|
+| full sign-off of release 1.1 | SIGNOFF PASS, 29 checks (equiv 6 of 6, frozen 6 of 6, drc, routing, lvs, slack 43 of 43, electrical 13 of 13, gatesim 24 of 24 among them) | run 16, `signoff run signoff/l1d-1.1.toml` at commit f2bf538 |
+| own checks of release 1.1 | scan shift (16 chains, 11,465 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 16, scripts/signoff.sh |
+| setup and hold, routed and extracted, both modes | setup +13.0 ps at SS; hold +3.0 ps at FF (release 1.0: +3.0 in run 15, +3.3 in run 14) and +8.5 ps at SS | run 16, signoff `slack` |
+| skew | sign-off's clock_skew 70.2 ps; own check 74.4 ps at SS and 63.3 ps at FF, against 80 | run 16 |
+| SLVT share | 0.91% of 57,467 cells | run 16, `make check-slvt` |
+| power and static drop at the virus workload (estimates) | 98.08 mW; 1.415% (9.905 mV) on the worst rail | run 16, signoff `power` and `ir` |
+| SS path from the tag macros to the half-line registers | +31.7 ps (release 1.0: +28.5 ps) | `make eco-paths`, run 16 |
 | patched copy: design, bench (12 runs), coverage, mutants | pass; 99.378% of lines and 99.07% of branches, mutants 27 of 30 and 20 of 20 | `signoff run signoff/l1d-1.1.toml --only design,bench,coverage,mutants`, run 15 and `make ci` |
-| patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 |
+| patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 and `make ci` |
 | virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information: 10,080 of 20,480 accesses refill, see the Verification chapter) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
-| equivalence, rtl, frozen, crossings, gatesim of the patched netlist | all pass, on run 14's layout before detailed route | run 15, runs/15-way-disable.rst, section Sign-off |
-| cells added, resized, removed, moved | 140 (21 flops), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, run 15 |
-| route of the changed nets | did not converge: 286 nets routed, 65 of them released held nets, 20 markers left | run 15 |
-| slack after the route (flow's extraction with via resistance) | setup +13.6 ps at SS, hold -8.2 ps at SS and -16.1 ps at FF | run 15, skew step |
-| skew after the skew step | 74.4 ps at SS (6 leaf buffers to SLVT) | run 15, skew step |
+| cells added, resized, removed, moved | 137 (21 flops, 90 gates, 3 port buffers, 23 repair buffers), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, run 16 |
+| route | 303 nets: the 223 changed ones and 80 held nets released (71 under or beside new cells, 9 named by the first round's markers); converged in 2 rounds, 0 markers | run 16 |
 
-Release 1.1's full sign-off has not run on a routed database.
+What changed from release 1.0: the register `WAY_OFF` and its crossings, the valid mask ahead of the tag compare, the victim choice with off ways blocked, 21 flops and 116 other cells in the gaps, and six leaf buffers of the fill-line clock moved to SLVT in place by the skew step. No cell of release 1.0 moved or went, and every net that the route did not release keeps its wires.
 
 ## Repeatability
 
@@ -139,7 +143,8 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.4 mW) leaves out 4.61 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
-- Release 1.1 is not signed off. The route of its changed nets with every other net held did not converge, and its layout misses hold by 16.1 ps at FF and 8.2 ps at SS in the flow's extraction (run 15). signoff/pending lists both under l1d-1.1. The leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch. The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- Release 1.1's route reroutes 80 held nets besides the 223 changed ones (run 16), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- Release 1.1 was signed off in a clone whose release 1.0 came from run 15's rebuild; one `make signoff SIGNOFF_ARGS=--record` from an empty build/ that builds and signs off both releases has not run to its end, and release 1.1's IR maps and activity view were not drawn from its passing sign-off run.
 - In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
 - With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The virus's working set is the whole cache, four lines in every set, so three ways cannot hold it: its log (run 15) counts 10,080 refills in 20,480 accesses, against none with every way on. The figure is information only and has no limit.
 - signoff/pending lists no item of release 1.0.
