@@ -143,7 +143,7 @@ Sign-off's figures (estimates where they rest on the macros' typical-only model)
 
 Setup at SS drops by 14.3 ps: the repair met +13.7 ps against placement estimates of the new nets, and the routed layout keeps +13.0 ps.
 
-The SS path from the tag macros to the half-line registers (``make eco-paths``, each layout with its views' SPEF): ``u_tag3.u_macro`` to ``half_line_half1[1]``, +28.5 ps on release 1.0 (run 15's rebuild) and +31.7 ps on release 1.1.
+The SS path from the tag macros to the half-line registers (the two commands of ``make eco-paths``, run by hand on each layout with its views' SPEF): ``u_tag3.u_macro`` to ``half_line_half1[1]``, +28.5 ps on release 1.0 (run 15's rebuild) and +31.7 ps on release 1.1.
 
 The layout after the ECO's route, with the added cells marked (eco/mark_cells.py; flops blue, gates and buffers red, enlarged):
 

@@ -80,7 +80,7 @@ Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 636
 | skew | sign-off's clock_skew 70.2 ps; own check 74.4 ps at SS and 63.3 ps at FF, against 80 | run 16 |
 | SLVT share | 0.91% of 57,467 cells | run 16, `make check-slvt` |
 | power and static drop at the virus workload (estimates) | 98.08 mW; 1.415% (9.905 mV) on the worst rail | run 16, signoff `power` and `ir` |
-| SS path from the tag macros to the half-line registers | +31.7 ps (release 1.0: +28.5 ps) | `make eco-paths`, run 16 |
+| SS path from the tag macros to the half-line registers | +31.7 ps (release 1.0: +28.5 ps) | the commands of `make eco-paths`, run by hand, run 16 |
 | patched copy: design, bench (12 runs), coverage, mutants | pass; 99.378% of lines and 99.07% of branches, mutants 27 of 30 and 20 of 20 | `signoff run signoff/l1d-1.1.toml --only design,bench,coverage,mutants`, run 15 and `make ci` |
 | patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 and `make ci` |
 | virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information: 10,080 of 20,480 accesses refill, see the Verification chapter) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
