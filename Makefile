@@ -2,7 +2,9 @@ include flow/settings.mk
 
 # OpenROAD orders some objects by their addresses, so that two builds of one
 # commit differed in object order from the tree stage on, and in their
-# figures after it. With address randomisation off, a stage repeats exactly.
+# figures after it. With address randomisation off, a stage repeats exactly
+# in one environment; the environment's variables still move the heap, so
+# two checkouts or shells can differ (README, section Repeatability).
 OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
 
 SDC := constraints/func.sdc
