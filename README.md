@@ -91,7 +91,7 @@ What changed from release 1.0: the register `WAY_OFF` and its crossings, the val
 
 ## Repeatability
 
-Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses, and the order then steers global and detailed route. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat in one checkout, but not across checkouts: run 17 and a second clone of the same commit, both from an empty build/, wrote the same netlist, floorplan, grid and placement databases and different tree databases, whose DEF is the same line for line (internal object numbers alone differ). Three more runs of the tree stage on that placement found the cause in the process environment: the same command gave another database with one more variable of 200 characters, and another again when run outside make; run with a fixed environment (`env -i` with PATH, FLOW_HOME and the stage's four variables), it wrote byte-identical databases in two checkouts whose paths differ in length. The environment sets where the heap's objects land, and with it the order. The Makefile does not yet run OpenROAD in a fixed environment: run 17, the from-empty sign-off of both releases, is of the recipe without it, and a change of the recipe changes the route. Release 1.0's figures in the two builds are:
+Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat in one checkout, but not across checkouts: run 17 and a second clone of the same commit, both from an empty build/, wrote the same netlist, floorplan, grid and placement databases and different tree databases, whose DEF is the same line for line (internal object numbers alone differ). Three more runs of the tree stage on that placement found the cause in the process environment: the same command gave another database with one more variable of 200 characters, and another again when run outside make; run with a fixed environment (`env -i` with PATH, FLOW_HOME and the stage's four variables), it wrote byte-identical databases in two checkouts whose paths differ in length. The environment sets where the heap's objects land, and with it the order. The global route that follows is the same in all three builds, run 15's included (DEF and route guides the same line for line), and the detailed route is not: its first iteration left 21,468 markers in run 15 and 21,566 in run 17. Whether the detailed router follows the internal object order or its own threads was not tested (one more route of the same database takes 1:40 hours). The Makefile does not yet run OpenROAD in a fixed environment: run 17, the from-empty sign-off of both releases, is of the recipe without it. Release 1.0's figures in the two builds are:
 
 | figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | spread |
 |---|---|---|---|
