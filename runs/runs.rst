@@ -176,8 +176,23 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 1.1: sign-off's drc, routing and LVS pass; route of 303 nets (223 changed, 80 held nets released) converged in 2 rounds, 0 markers
      - 9,684
      - 16-eco-route.rst
+   * - 17
+     - one ``make signoff SIGNOFF_ARGS=--record`` from an empty build/ at commit 26f1ebc: release 1.0 from the RTL, release 1.1's ECO on it (137 cells added, 0 moved), views and both sign-offs, 4:22 hours
+     - 1.0: SIGNOFF PASS, 28 checks; 1.1: SIGNOFF PASS, 29 checks; every own check passes
+     - 1.0: +25.3; 1.1: +12.7 (sign-off)
+     - 0
+     - 1.0: +2.5 at FF, +7.8 at SS; 1.1: +2.8 at FF, +6.8 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 7 iterations; 1.1: route of 308 nets (223 changed, 85 held nets released) in 4 rounds, 0 router markers, 5 markers of the route step's own check
+     - 1.0: 9,666; 1.1: 9,684
+     - 17-from-empty.rst
 
 Release 1.0
 -----------
 
-Release 1.0 is the layout of run 14, built and signed off by ``make signoff SIGNOFF_ARGS=--record`` at commit c8e79d0 in a clean clone with an empty build/, which ended in SIGNOFF PASS with every own check passing. Its figures are in signoff.csv and 14-rebuild.rst.
+Release 1.0 is the layout of run 14, built and signed off by ``make signoff SIGNOFF_ARGS=--record`` at commit c8e79d0 in a clean clone with an empty build/, which ended in SIGNOFF PASS with every own check passing. Its figures are in 14-rebuild.rst.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of run 17, built with release 1.0 and signed off with it by ``make signoff SIGNOFF_ARGS=--record`` at commit 26f1ebc in a clean clone with an empty build/, which ended in SIGNOFF PASS for both with every own check passing. signoff.csv holds that run's figures of both releases; 17-from-empty.rst gives them with the run.
