@@ -4,9 +4,9 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 ![l1d after detailed route on the frozen outline of 287.4 x 229.92 um, run 14](runs/14-rebuild/layout-routed-small.png)
 
-Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. Its layout is **signed off** (SIGNOFF PASS, 29 checks, every own check passing; run 16, runs/16-eco-route.rst) and release 1.1 is declared at commit f2bf538, whose ECO scripts are those of commit 9e325df. The single `make signoff` from an empty build/ that builds both releases has not yet run to its end (What is open).
+Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. One `make signoff SIGNOFF_ARGS=--record` at commit 26f1ebc, in a clean clone with an empty build/, built release 1.0, the ECO on it and the views of both, and ended in **SIGNOFF PASS** for both (28 and 29 checks, the ECO's frozen, equiv and rtl among them) with every own check passing, in 4:22 hours (run 17, runs/17-from-empty.rst). Release 1.1 is **signed off** and declared at commit 26f1ebc.
 
-The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF, skew 76.4 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
+The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF in run 14 and +2.5 ps in run 17's rebuild; skew 76.4 and 77.0 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
 ## Targets and results
 
@@ -14,28 +14,28 @@ The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--rec
 |---|---|---|---|
 | setup at SS, 1.111 ns | no negative slack | +4.6 ps after the tree, +4.6 ps after global route (estimates) | run 14, commit c8e79d0 |
 | hold at SS and FF | no negative slack | +25.2 and +9.9 ps after global route (estimates) | run 14, commit c8e79d0 |
-| setup and hold, routed and extracted, both modes | no negative slack | setup +24.6 ps at SS, hold +3.3 ps at FF and +9.3 ps at SS, in both modes; all 42 slack items pass | run 14, signoff `slack` at commit c8e79d0 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass | run 14, signoff `electrical` at commit c8e79d0 |
-| clock-pin slew at TT | at most 60 ps | 37.0 ps worst, 0 of 11,448 pins over (80.2 ps at `s3_half/CLK` in run 12) | run 14, signoff `clocks` at commit c8e79d0 |
-| DRC, LVS, routing | no marker beyond the rules that stock blocks break | all pass (DRC on the 134 windows of 667 that sign-off draws), 0 router markers | run 14, signoff `drc`, `lvs`, `routing` at commit c8e79d0 |
-| power at the virus workload | (feeds the IR limit) | 98.1 mW over the measured phase (estimate, macro power as stated) | run 14, signoff `power` at commit c8e79d0 |
+| setup and hold, routed and extracted, both modes | no negative slack | release 1.0: setup +25.3 ps at SS, hold +2.5 ps at FF and +7.8 ps at SS (run 14: +24.6, +3.3, +9.3); release 1.1: +12.7, +2.8 and +6.8 ps; in both modes, all 42 slack items pass in each | run 17, signoff `slack` at commit 26f1ebc |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits, a buffer at each port | all 13 items pass in both releases | run 17, signoff `electrical` at commit 26f1ebc |
+| clock-pin slew at TT | at most 60 ps | 36.7 ps worst in both releases, 0 pins over (80.2 ps at `s3_half/CLK` in run 12) | run 17, signoff `clocks` at commit 26f1ebc |
+| DRC, LVS, routing | no marker beyond the rules that stock blocks break | all pass in both releases (DRC on the 134 windows of 667 that sign-off draws), 0 router markers; release 1.1's route step ends with 5 markers of its own check that neither the router nor sign-off reports | run 17, signoff `drc`, `lvs`, `routing` at commit 26f1ebc |
+| power at the virus workload | (feeds the IR limit) | 98.07 mW (release 1.1: 98.08 mW) over the measured phase (estimate, macro power as stated) | run 17, signoff `power` at commit 26f1ebc |
 | hit latency | at most 6 cycles | 5 (6 when held behind a replay) | bench `+test=hits`, `+test=replay`, run 14 |
 | replayed hit latency | at most 7 cycles | 6 | bench `+test=replay`, run 14 |
 | sustained accesses per cycle (power virus) | at least 0.95 | 0.955 | bench `+test=virus`, run 14 |
 | placed cells | about 49,000 (ceiling 98,000) | 49,787 after placement, 57,330 after global route (taps and macros apart) | run 14, the flow's area reports and signoff `placement` |
 | utilization of the 5:4 outline | 53% | 53.0% (9,665.9 um2 of standard cells without taps) | run 14, `make check-utilization` and signoff at commit c8e79d0 |
 | local density at placement | at most 60% | 42.4% | run 14 placement (build/l1d/reports/4_place_density.txt) |
-| SLVT share | at most 32% of cells | 0.88% of 57,330 cells | run 14, `make check-slvt` in the sign-off run |
-| core-domain skew | at most 80 ps | 76.4 ps at SS and 63.3 ps at FF over flops and macros, on the views' extracted routed layout (sign-off's clock_skew figure 71.3 ps) | run 14, `scripts/check_skew.tcl` in the sign-off run |
+| SLVT share | at most 32% of cells | 0.88% of 57,330 cells (release 1.1: 0.91% of 57,467) | run 17, `make check-slvt` in the sign-off run |
+| core-domain skew | at most 80 ps | 77.0 ps at SS and 63.9 ps at FF over flops and macros, on the views' extracted routed layout (release 1.1 after its skew step: 74.1 and 63.9 ps; sign-off's clock_skew figure 71.9 and 71.0 ps; run 14: 76.4 and 63.3 ps) | run 17, `scripts/check_skew.tcl` in the sign-off run |
 | macro clock lead | 20 ps planned, within the skew limit | from 16.6 ps ahead (`u_data_w3_h0`) to 22.3 ps after the driving flops (`u_tag3`), at SS on the extracted routed layout | run 14, `scripts/check_skew.tcl` |
-| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk, stitched again by leaf net after the tree; the shift simulation passes on the final netlist | run 14, `scripts/check_scan.tcl`, `make scan-shift` in the sign-off run |
-| no unknown control output after reset (four-state) | none | none, 13 control outputs known | run 14, `make xprop` in the sign-off run |
+| scan chains | 16, 15 on clk and 1 on pclk, none ending on a synchronizer | 757 or 758 flops on clk, 87 on pclk (release 1.1: 757 or 758 and 100), stitched again by leaf net after the tree; the shift simulation passes on each release's final netlist | run 17, `scripts/check_scan.tcl`, `make scan-shift` in the sign-off run |
+| no unknown control output after reset (four-state) | none | none, 13 control outputs known, in both releases | run 17, `make xprop` in the sign-off run |
 | keep-out, pin edges, macro orientation, signal layers | as the specification | all 14 items pass | `make check-floorplan`, run 14 |
-| static IR drop at the virus power | at most 2.4% (16.8 mV) | 1.39% (9.75 mV) on VDD and 1.42% (9.91 mV) on VSS, worst over the eastern data macros `u_data_w3_h1` and `u_data_w1_h1` at x = 268.6 um (estimate, macro power as stated) | run 14, signoff `ir` at commit c8e79d0 |
-| coverage | 90% of lines and of branches | 99.4% and 99.0% | run 14, signoff `coverage`; also in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | run 14, signoff `mutants`; also in CI |
+| static IR drop at the virus power | at most 2.4% (16.8 mV) | 1.39% (9.75 mV) on VDD and 1.42% (9.91 mV) on VSS in both releases, worst over the eastern data macros `u_data_w3_h1` and `u_data_w1_h1` at x = 268.6 um (estimate, macro power as stated) | run 17, signoff `ir` at commit 26f1ebc |
+| coverage | 90% of lines and of branches | 99.4% and 99.0% (release 1.1's patched copy: 99.4% and 99.1%) | run 17, signoff `coverage`; also in CI |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20, in both releases | run 17, signoff `mutants`; also in CI |
 
-Every figure marked run 14 comes from runs/14-rebuild.rst: the frozen RTL of commit fc45869 with the flow and bench of commit c8e79d0, built from an empty build/ in a clean clone by one `make signoff SIGNOFF_ARGS=--record`, whose figures are also in runs/signoff.csv. Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
+Every figure marked run 14 comes from runs/14-rebuild.rst: the frozen RTL of commit fc45869 with the flow and bench of commit c8e79d0, built from an empty build/ in a clean clone by one `make signoff SIGNOFF_ARGS=--record`. Every figure marked run 17 comes from runs/17-from-empty.rst: the same RTL and flow with release 1.1's ECO, built and signed off from an empty build/ in a clean clone of commit 26f1ebc by one `make signoff SIGNOFF_ARGS=--record`, whose figures of both releases are in runs/signoff.csv. Figures marked after the tree or global route rest on estimated parasitics. Every timing, power and IR figure rests on the macros' typical-only timing view and stated power, so it is an estimate.
 
 ## RTL freeze
 
@@ -70,40 +70,41 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 
 `make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
 
-Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 63657af). Run 16 ran the ECO on that build with the scripts of commit 9e325df and signed it off (runs/16-eco-route.rst). What stands:
+Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 63657af), and run 16 ran the ECO on that build and signed it off (runs/16-eco-route.rst). Run 17 then built both releases from an empty build/ in a clean clone of commit 26f1ebc and signed off both, in one `make signoff SIGNOFF_ARGS=--record` (runs/17-from-empty.rst). What stands:
 
 | item | result | from |
 |---|---|---|
-| full sign-off of release 1.1 | SIGNOFF PASS, 29 checks (equiv 6 of 6, frozen 6 of 6, drc, routing, lvs, slack 43 of 43, electrical 13 of 13, gatesim 24 of 24 among them) | run 16, `signoff run signoff/l1d-1.1.toml` at commit f2bf538 |
-| own checks of release 1.1 | scan shift (16 chains, 11,465 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 16, scripts/signoff.sh |
-| setup and hold, routed and extracted, both modes | setup +13.0 ps at SS; hold +3.0 ps at FF (release 1.0: +3.0 in run 15, +3.3 in run 14) and +8.5 ps at SS | run 16, signoff `slack` |
-| skew | sign-off's clock_skew 70.2 ps; own check 74.4 ps at SS and 63.3 ps at FF, against 80 | run 16 |
-| SLVT share | 0.91% of 57,467 cells | run 16, `make check-slvt` |
-| power and static drop at the virus workload (estimates) | 98.08 mW; 1.415% (9.905 mV) on the worst rail | run 16, signoff `power` and `ir` |
-| SS path from the tag macros to the half-line registers | +31.7 ps (release 1.0: +28.5 ps) | the commands of `make eco-paths`, run by hand, run 16 |
-| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.378% of lines and 99.07% of branches, mutants 27 of 30 and 20 of 20 | `signoff run signoff/l1d-1.1.toml --only design,bench,coverage,mutants`, run 15 and `make ci` |
+| full sign-off of release 1.1 | SIGNOFF PASS, 29 checks (equiv 6 of 6, frozen 6 of 6, rtl 6 of 6, drc, routing, lvs, slack 42 of 42, electrical 13 of 13, gatesim 24 of 24 among them); release 1.0 in the same run: SIGNOFF PASS, 28 checks | run 17, `make signoff` at commit 26f1ebc |
+| own checks of release 1.1 | scan shift (16 chains, 11,465 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 17, scripts/signoff.sh |
+| setup and hold, routed and extracted, both modes | setup +12.7 ps at SS; hold +2.8 ps at FF and +6.8 ps at SS (release 1.0 of the same run: +25.3, +2.5 and +7.8 ps; run 16: +13.0, +3.0 and +8.5 ps) | run 17, signoff `slack` |
+| skew | sign-off's clock_skew 71.0 ps; own check 74.1 ps at SS and 63.9 ps at FF, against 80 | run 17 |
+| SLVT share | 0.91% of 57,467 cells | run 17, `make check-slvt` |
+| power and static drop at the virus workload (estimates) | 98.08 mW; 1.393% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 17, signoff `power` and `ir` |
+| SS path from the tag macros to the half-line registers | +31.6 ps (release 1.0: +30.6 ps) | `make eco-paths` after run 17's sign-off |
+| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.377% of lines and 99.065% of branches, mutants 27 of 30 and 20 of 20 | run 17, signoff, and `make ci` |
 | patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 and `make ci` |
 | virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information: 10,080 of 20,480 accesses refill, see the Verification chapter) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
-| cells added, resized, removed, moved | 137 (21 flops, 90 gates, 3 port buffers, 23 repair buffers), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, run 16 |
-| route | 303 nets: the 223 changed ones and 80 held nets released (71 under or beside new cells, 9 named by the first round's markers); converged in 2 rounds, 0 markers | run 16 |
+| cells added, resized, removed, moved | 137 (21 flops, 90 gates, 3 port buffers, 23 repair buffers), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, runs 16 and 17 |
+| route | 308 nets: the 223 changed ones and 85 held nets released (75 under or beside new cells, 10 named by markers); the router reported 0 markers after rounds 3 and 4, and the route step's own check 5 on rerouted nets, which sign-off's routing and drc checks do not report (run 16: 303 nets, 2 rounds, 0 of either) | run 17 |
 
-What changed from release 1.0: the register `WAY_OFF` and its crossings, the valid mask ahead of the tag compare, the victim choice with off ways blocked, 21 flops and 116 other cells in the gaps, and six leaf buffers of the fill-line clock moved to SLVT in place by the skew step. No cell of release 1.0 moved or went, and every net that the route did not release keeps its wires.
+What changed from release 1.0: the register `WAY_OFF` and its crossings, the valid mask ahead of the tag compare, the victim choice with off ways blocked, 21 flops and 116 other cells in the gaps, and the leaf buffers of the fill-line clock that the skew step moves to SLVT in place (six in run 16, eight in run 17). No cell of release 1.0 moved or went, and every net that the route did not release keeps its wires.
 
 ## Repeatability
 
-Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat in one checkout, but not across checkouts: run 17 and a second clone of the same commit, both from an empty build/, wrote the same netlist, floorplan, grid and placement databases and different tree databases, whose DEF is the same line for line (internal object numbers alone differ). Three more runs of the tree stage on that placement found the cause in the process environment: the same command gave another database with one more variable of 200 characters, and another again when run outside make; run with a fixed environment (`env -i` with PATH, FLOW_HOME and the stage's four variables), it wrote byte-identical databases in two checkouts whose paths differ in length. The environment sets where the heap's objects land, and with it the order. The global route that follows is the same in all three builds, run 15's included (DEF and route guides the same line for line), and the detailed route is not: its first iteration left 21,468 markers in run 15 and 21,566 in run 17. Whether the detailed router follows the internal object order or its own threads was not tested (one more route of the same database takes 1:40 hours). The Makefile does not yet run OpenROAD in a fixed environment: run 17, the from-empty sign-off of both releases, is of the recipe without it. Release 1.0's figures in the two builds are:
+Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat in one checkout, but not across checkouts: run 17 and a second clone of the same commit, both from an empty build/, wrote the same netlist, floorplan, grid and placement databases and different tree databases, whose DEF is the same line for line (internal object numbers alone differ). Three more runs of the tree stage on that placement found the cause in the process environment: the same command gave another database with one more variable of 200 characters, and another again when run outside make; run with a fixed environment (`env -i` with PATH, FLOW_HOME and the stage's four variables), it wrote byte-identical databases in two checkouts whose paths differ in length. The environment sets where the heap's objects land, and with it the order. The global route that follows is the same in all three builds, run 15's included (DEF and route guides the same line for line), and the detailed route is not: its first iteration left 21,468 markers in run 15 and 21,566 in run 17. Whether the detailed router follows the internal object order or its own threads was not tested (one more route of the same database takes 1:40 hours). The Makefile does not yet run OpenROAD in a fixed environment: run 17, the from-empty sign-off of both releases, is of the recipe without it. Release 1.0's figures in the three builds are:
 
-| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | spread |
-|---|---|---|---|
-| setup at SS | +24.6 ps | +27.3 ps | 2.7 ps |
-| hold at FF | +3.3 ps | +3.0 ps | 0.3 ps |
-| hold at SS | +9.3 ps | +7.4 ps | 1.9 ps |
-| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 0.8 ps |
-| wire | 903,565 um | 903,628 um | 63 um |
-| static drop on VSS (estimate) | 1.42% | 1.415% | 0.005 points |
-| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | |
+| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | run 17 (26f1ebc) | spread |
+|---|---|---|---|---|
+| setup at SS | +24.6 ps | +27.3 ps | +25.3 ps | 2.7 ps |
+| hold at FF | +3.3 ps | +3.0 ps | +2.5 ps | 0.8 ps |
+| hold at SS | +9.3 ps | +7.4 ps | +7.8 ps | 1.9 ps |
+| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 71.9 ps | 1.4 ps |
+| skew (own check, SS) | 76.4 ps | 75.5 ps | 77.0 ps | 1.5 ps |
+| wire | 903,565 um | 903,628 um | 903,688 um | 123 um |
+| static drop on VSS (estimate) | 1.42% | 1.415% | 1.415% | 0.005 points |
+| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | 7 iterations, 1:39 h | |
 
-`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. The targets table quotes run 14; the table above shows how far two builds of the same scripts differ, which matters most for hold at FF (+3.0 to +3.3 ps).
+`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. Run 17's recording run rewrote runs/signoff.csv with its own figures of both releases, which a later run's record check compares with. The targets table quotes run 17 where it says so and run 14 elsewhere; the table above shows how far builds of the same scripts differ, which matters most for hold at FF (+2.5 to +3.3 ps) and for skew (75.5 to 77.0 ps against 80).
 
 ## Building and testing
 
@@ -135,7 +136,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps, and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
+- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14 and +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14 and 77.0 ps in run 17, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
 - The macro hookup misses its 20 ps lead by up to 42 ps (`u_tag3` 22.3 ps after its drivers), because no tree net of the wanted arrival lies within 100 um of some macros.
 - The global-route setting that keeps M2 and M3 spare halved the detailed route (1:29 against 3:15 hours) on this one route, and cost setup at global route (+4.6 ps against +11.5 ps), which the ECO stage made up with 14 SLVT swaps.
 - The tree stage's move of a trunk flop to a nearby leaf net found no leaf net near enough in time on run 14's placement, so the four trunk flops were given buffers and that branch has not run.
@@ -143,8 +144,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.4 mW) leaves out 4.61 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
-- Release 1.1's route reroutes 80 held nets besides the 223 changed ones (run 16), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
-- Release 1.1 was signed off in a clone whose release 1.0 came from run 15's rebuild; one `make signoff SIGNOFF_ARGS=--record` from an empty build/ that builds and signs off both releases has not run to its end, and release 1.1's IR maps and activity view were not drawn from its passing sign-off run.
+- Release 1.1's route reroutes held nets besides the 223 changed ones (80 in run 16, 85 in run 17), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- In run 17, release 1.1's route step ended with 5 markers of its own check (`drt::check_drc` around the rerouted nets) in one place on M2: a corner spacing between two rerouted nets and four end-of-line and spacing markers of one new net, `eco_net_89`. The router reported none after rounds 3 and 4, and sign-off's routing check counts 0 rule violations and its drc check passes; which one is right was not settled (runs/17-from-empty.rst, section Release 1.1's ECO).
+- OpenROAD's output depends on its process environment (section Repeatability), and the Makefile does not yet run it in a fixed one; the detailed route was not run twice on one database, so whether it repeats at a pinned thread count is not known.
 - In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
 - With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The virus's working set is the whole cache, four lines in every set, so three ways cannot hold it: its log (run 15) counts 10,080 refills in 20,480 accesses, against none with every way on. The figure is information only and has no limit.
 - signoff/pending lists no item of release 1.0.
