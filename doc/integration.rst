@@ -136,7 +136,7 @@ Clocks and resets
    * - ``clk``
      - the core clock, 900 MHz (1.111 ns) in functional mode and 100 MHz in shift mode. The block builds its own tree from the port, and its insertion delay is in the Liberty view.
    * - ``pclk``
-     - the APB clock, up to 100 MHz, with no phase or frequency relation to ``clk``. It may come from the same source as ``clk``, and the block still treats the two as asynchronous. 100 MHz in shift mode.
+     - the APB clock, up to 100 MHz, with no phase or frequency relation to ``clk``. It may come from the same source as ``clk``, and the block still treats the two as asynchronous. 100 MHz in shift mode. ``pclk`` may stay stopped with ``presetn`` held asserted; every way is then on and BIST is not available.
    * - ``rst_n``
      - the core reset, active low. It may be asserted and released at any time, because it is synchronized inside the block, but ``clk`` must run across the release.
    * - ``presetn``
@@ -144,7 +144,7 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - 0 in functional operation, 1 in scan shift
 
-Every flop other than the reset synchronizers resets on a clock edge, so the state of a domain is reset only while its clock runs. The ready outputs and credit returns are gated as soon as the reset is asserted, even with the clock stopped. After ``rst_n`` is released, the cache clears its valid bits in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. The core must wait for that handshake and must not assume a fixed delay. A reset of one domain alone, and what it does to the other, is specified in the Interface chapter, section Resets.
+Every flop other than the reset synchronizers resets on a clock edge, so the state of a domain is reset only while its clock runs. The ready outputs and credit returns are gated as soon as the reset is asserted, even with the clock stopped. After ``rst_n`` is released, the cache clears its valid bits in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. ``ls_req_ready`` rises at most 264 cycles after ``rst_n`` is released. The core must wait for that handshake and must not assume a fixed delay. A reset of one domain alone, and what it does to the other, is specified in the Interface chapter, section Resets.
 
 Yield repair
 ------------
@@ -169,7 +169,7 @@ Obligations of the L2
 
 The L2 side of the links is part of the contract in the Interface chapter, sections Credits and Rules for the L2. In summary, the L2 must meet these rules.
 
-- Its link logic is reset by the same reset as ``rst_n``. It starts with no credits and grants its request and eviction credits only after its own reset has ended.
+- Its link logic is reset by the same reset as ``rst_n``. It starts with no credits and grants its request and eviction credits only after its own reset has ended. The L2 grants its initial credits from the second rising edge of ``clk`` after ``rst_n`` is released.
 - It sends fill beats and invalidates only against credits that the cache has granted, and answers every request with exactly two fill beats.
 - It applies a writeback before any read of the same line that reaches it later on the request channel.
 - It sends an invalidate of a line only after the last beat of any earlier fill of that line.

@@ -218,14 +218,14 @@ The physical address is ``{tlb_ppn, ls_req_offset}``, 40 bits. Lines are 64 byte
 
 PA[13:12] is the page color. The cache predicts it from ``ls_req_pc`` and checks the prediction against ``tlb_ppn[1:0]``. The prediction is invisible at the ports except in the latency of a hit.
 
-The predictor holds 512 entries of a color and a hysteresis bit, indexed by ``ls_req_pc``. The sweep after a core reset clears every entry to color 0 with the hysteresis bit clear. Every access whose page number has been checked trains the entry that it read: a matching color sets the hysteresis bit, a different color clears a set hysteresis bit, and otherwise replaces the color. The training is written two cycles after the access's request handshake (three when the access was delayed), so the two requests that follow it may still read the old entry. A predicted color that differs from ``tlb_ppn[1:0]`` costs one cycle of replay.
+The predictor holds 512 entries of a color and a hysteresis bit, indexed by ``ls_req_pc``. The sweep after a core reset clears every entry to color 0 with the hysteresis bit clear. Every access whose page number has been checked trains the entry that it read: a matching color sets the hysteresis bit, a different color clears a set hysteresis bit, and otherwise replaces the color. The training is written two cycles after the access's request handshake (three when the access was delayed), so the two requests that follow it may still read the old entry. The training starts from the entry as it stands when it is written. A predicted color that differs from ``tlb_ppn[1:0]`` costs one cycle of replay.
 
 Load-store requests
 -------------------
 
-An access must be naturally aligned (``ls_req_offset`` a multiple of the size in bytes). A misaligned access is answered with ``ls_resp_fault`` at 1 and has no other effect. A store writes the bytes of ``ls_req_wdata`` that its size and ``ls_req_offset[2:0]`` select, and ignores the others.
+An access must be naturally aligned (``ls_req_offset`` a multiple of the size in bytes). A misaligned access is answered with ``ls_resp_fault`` at 1, has no other effect on the cache or the L2, and trains the predictor like any access whose page number is checked. A store writes the bytes of ``ls_req_wdata`` that its size and ``ls_req_offset[2:0]`` select, and ignores the others.
 
-Each accepted request takes exactly one page number from the TLB link, in request order. A page number may be accepted in the cycle after its request at the earliest, and may come later. A page number with ``tlb_fault`` at 1 makes the access complete with ``ls_resp_fault`` at 1 and no effect on the cache or the L2. ``tlb_ready`` is high whenever an accepted access waits for its page number, and never when none does.
+Each accepted request takes exactly one page number from the TLB link, in request order. A page number may be accepted in the cycle after its request at the earliest, and may come later. A page number with ``tlb_fault`` at 1 makes the access complete with ``ls_resp_fault`` at 1 and no effect on the cache, the predictor or the L2. ``tlb_ready`` is high whenever an accepted access waits for its page number, and never when none does.
 
 Every access, load or store, gets exactly one response with its ``ls_req_id``. The load-store unit must not reuse an id until its response has been taken, so at most 16 accesses are in flight. A store response means that the store is visible to every later load of this core. Responses can leave in a different order from their requests, but only between accesses to different lines. Accesses to one line respond in request order.
 
@@ -285,6 +285,8 @@ The cases where requests can meet on one address or resource:
      - the stores drain into the line first; the line is then written back if dirty, and the invalidate completes
    * - store to a line with an invalidate or eviction in progress
      - waits until it is done, then misses and refetches the line
+   * - store to a line whose invalidate is queued behind another
+     - may complete before that invalidate, whose writeback then carries it
    * - invalidate meeting a received fill of its line
      - waits until the fill is written, then removes the line
    * - invalidate meeting a load of its line in flight
@@ -325,7 +327,7 @@ Request message
 Credits
 ~~~~~~~
 
-Every sender starts with no credits. Each receiver grants its initial credits once its own reset has ended, as one pulse per cycle, and returns one credit for each transfer that it has finished with.
+Every sender starts with no credits. Each receiver grants its initial credits once its own reset has ended, as one pulse per cycle, and returns one credit for each transfer that it has finished with. The L2 grants its initial credits from the second rising edge of ``clk`` after ``rst_n`` is released.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +404,7 @@ The registers are on ``pclk`` and are reset by ``presetn``, except the mask of `
 
 Macro numbering for ``INJECT`` and ``FAIL``: 0 to 3 are the tag macros of ways 0 to 3, and 4 + 2w + h is the data macro of way w and half h.
 
-``LOCKED`` is 1 while the core domain is in reset or sweeping, once it has accepted an access since its reset, and while BIST runs. A write of ``START`` while ``LOCKED`` is 1 is refused with ``apb_pslverr``. ``DONE``, ``PASS`` and ``FAIL`` are cleared by ``START`` and set when BIST ends. ``PASS`` is 1 when no ``FAIL`` bit is set.
+``LOCKED`` is 1 while the core domain is in reset or sweeping, once it has accepted an access since its reset, and while BIST runs. A write of ``START`` while ``LOCKED`` is 1 is refused with ``apb_pslverr``. A write of ``CTRL`` with ``START`` at 0 is accepted at any time and sets ``INJECT`` only. ``DONE``, ``PASS`` and ``FAIL`` are cleared by ``START`` and set when BIST ends. ``PASS`` is 1 when ``DONE`` is 1 and no ``FAIL`` bit is set.
 
 ``WAY_OFF`` exists from release 1.1. Release 1.0 does not list address 0x00C and refuses it. A way that is turned off never hits and is never filled, and the cache runs on the ways that remain with the same hit latencies. A write of ``WAY_OFF`` is refused with ``apb_pslverr`` while ``LOCKED`` is 1, and also when bits [3:0] are all 1, because at least one way must stay on. A refused write changes nothing. An accepted write does not take effect at once. Its value is pending until the core domain takes it in the last cycle of the sweep that follows the next core reset, when the cache holds no line and no access is in flight. A later accepted write replaces a pending value. Once taken, the same value is taken again at the end of every later sweep, so the mask stays in force across core resets. Bits [31:4] are ignored on a write.
 
@@ -424,7 +426,7 @@ Resets
    * - ``rst_n`` alone
      - every access, parked miss, store-buffer entry, fill and writeback in progress is dropped, and all credits are zero. After release the cache clears every valid bit in a 256-cycle sweep, grants its fill and invalidate credits, and then raises ``ls_req_ready``. The L2 side of the links is reset with the core. The APB registers keep their values, except that ``BUSY`` falls, and a BIST in progress is abandoned with ``DONE`` at 0. The mask of ``WAY_OFF`` stays in force, and a pending value is taken in the last cycle of the sweep.
    * - ``presetn`` alone
-     - the registers return to their reset values (``CTRL`` 0, ``DONE`` and ``FAIL`` 0). The cache keeps running, and a BIST in progress runs to its end, but its result is lost. The mask of ``WAY_OFF`` stays in force, and a read returns it. A pending value is cancelled and is not taken at the next sweep. When ``presetn`` is asserted in the last few cycles of a sweep that would take a pending value, the order is free, and the mask in force afterwards is either the previous mask or the pending value.
+     - the registers return to their reset values (``CTRL`` 0, ``BUSY``, ``DONE`` and ``FAIL`` 0; ``LOCKED`` stays 1 until a BIST in progress ends). The cache keeps running, and a BIST in progress runs to its end, but its result is lost. The mask of ``WAY_OFF`` stays in force, and a read returns it. A pending value is cancelled and is not taken at the next sweep. When ``presetn`` is asserted in the last few cycles of a sweep that would take a pending value, the order is free, and the mask in force afterwards is either the previous mask or the pending value.
    * - ``rst_n`` and ``presetn`` together (power-on)
      - both domains are reset as above, and the mask of ``WAY_OFF`` returns to 0, so every way is on and no value is pending.
 

@@ -103,7 +103,7 @@ An entry issues into S1 from the issue pointer. An entry that has never issued u
 
 Recirculation makes a late page number cost exactly the cycles by which it is late. It gives way to the cache's own operations because an invalidate or fill must never wait for the TLB. The pipe decides this from a register that holds whether an operation was waiting in the previous cycle, so the owner logic stays out of the replay loop.
 
-An access is trained into the predictor in the first S2 that has its page number, so a replayed access trains once, in the S2 that detected the wrong color. Faulted accesses do not train. A faulted or misaligned access is never replayed, because it reads no data.
+An access is trained into the predictor in the first S2 that has its page number, so a replayed access trains once, in the S2 that detected the wrong color. Accesses with ``tlb_fault`` do not train. A faulted or misaligned access is never replayed, because it reads no data.
 
 Slot arbitration
 ----------------

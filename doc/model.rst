@@ -327,7 +327,7 @@ Cache link:
 
 - Invalidates are processed one at a time in arrival order. The credit of an invalidate that found its line dirty, or whose line has a writeback queued, is returned in a cycle after the last writeback beat of that line has been transferred.
 - Writebacks leave one line at a time, in the order in which the lines entered the eviction buffers.
-- A store waits while an invalidate of its line is queued or in progress. A load may still hit that line.
+- A store waits while an invalidate of its line is in progress. A load may still hit that line.
 - A clean victim, and a read-only copy refilled by a read for store, are removed without a message.
 
 Pipeline:
