@@ -178,7 +178,7 @@ early: $(BUILD)/4_1_gplace.odb macro-libs
 ci:
 	bash scripts/ci.sh
 
-# every stage to the GDS and the hand-off views, release 1.1's ECO on
+# every stage to the GDS and the hand-off views, release 1.2's ECO on
 # release 1.0's routed database, then the full sign-off of both;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 # the activity and IR views follow from its power and IR tables, also when

@@ -12,4 +12,4 @@ read_verilog build/l1d/1_synth.v
 hierarchy -top l1d
 flatten
 opt_clean
-write_json build/l1d-1.1/copies.json
+write_json build/l1d-1.2/copies.json

@@ -1,13 +1,15 @@
-# Release 1.1, way disable: a functional ECO on release 1.0's routed database
-# (6_2_eco.odb). The RTL and bench changes are eco/way_disable.patch, applied
-# to a copy; the netlist patch is eco/way_disable.tcl.
+# Release 1.2, way disable and lock order: a functional ECO on release 1.0's
+# routed database (6_2_eco.odb). The RTL and bench changes are
+# eco/way_disable.patch and then eco/lock_order.patch, applied to a copy; the
+# netlist patch is eco/way_disable.tcl with eco/lock_order.tcl. Release 1.1
+# was way disable alone, built by these files at commit 26f1ebc.
 
-ECO := build/l1d-1.1
+ECO := build/l1d-1.2
 ECO_SRC := $(ECO)/src
 ECO_REPORTS := $(ECO)/reports
 ECO_LOGS := $(ECO)/logs
 
-# The finish and views of release 1.1 run as a recursive make with
+# The finish and views of release 1.2 run as a recursive make with
 # BUILD=$(ECO), which reads this file too. There, $(BUILD)/6_2_eco.odb would
 # name a release 1.0 stage in $(ECO) and rebuild the flow from synthesis in
 # that folder, so the rules below exist only in the top-level make. A make in
@@ -31,11 +33,12 @@ eco-views: eco-finish
 	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb views
 
 # the patched copy, and its design file with paths from the project's root
-$(ECO)/design.json: eco/way_disable.patch design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv) tb/run.sh
+$(ECO)/design.json: eco/way_disable.patch eco/lock_order.patch design.json $(RTL) $(wildcard tb/*.sv tb/models/*.sv) tb/run.sh
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/way_disable.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/lock_order.patch
 	sed -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
 
 # every bench run of the patched copy
@@ -63,8 +66,8 @@ $(ECO)/start.spef: $(BUILD)/6_2_eco.odb flow/patch.tcl flow/late.tcl
 
 # the netlist patch, its repair, legalisation and global route
 $(ECO)/6_4_patch_grt.odb: $(BUILD)/6_2_eco.odb $(ECO)/start.spef $(ECO)/1_synth.v eco/way_disable.tcl \
-  $(LATE) flow/scan.tcl
-	IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) ECO_SPEF=$(ECO)/start.spef OUT_DB=$@ ECO_NETS=$(ECO)/6_4_patch_nets.tcl \
+  eco/lock_order.tcl $(LATE) flow/scan.tcl
+	ECO_MORE=eco/lock_order.tcl IN_DB=$(BUILD)/6_2_eco.odb SDC=$(SDC) ECO_SPEF=$(ECO)/start.spef OUT_DB=$@ ECO_NETS=$(ECO)/6_4_patch_nets.tcl \
 	REPORTS=$(ECO_REPORTS) $(OPENROAD) -log $(ECO_LOGS)/6_4_patch.log eco/way_disable.tcl
 
 # detailed route of the changed nets with every other net held, in rounds
@@ -113,20 +116,20 @@ eco-copies: $(BUILD)/1_synth.v macro-libs
 	$(YOSYS) -q -l $(ECO_LOGS)/copies.log eco/copies.ys
 	python3 eco/copies.py $(ECO)/copies.json _47603_.Y _47624_.Y _51108_.Y _47645_.Y _50258_.Y _51088_.Y _50690_.Y
 
-# IR maps and the activity view from release 1.1's sign-off run. The activity
+# IR maps and the activity view from release 1.2's sign-off run. The activity
 # is traced on release 1.0's RTL bench: with every way on, the patched RTL
 # behaves the same cycle for cycle on the virus run.
 eco-handoff: $(BUILD)/7_final_instances.tsv
-	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb VIEW_SIGNOFF=build/signoff/l1d-1.1 handoff
+	$(MAKE) BUILD=$(ECO) ROUTED_DB=$(ECO)/6_4_patch.odb VIEW_SIGNOFF=build/signoff/l1d-1.2 handoff
 	python3 eco/mark_cells.py $(BUILD)/7_final_instances.tsv $(ECO)/7_final_instances.tsv $(ECO)/views/l1d_added_cells.png
 
 # the hit path at SS, from the tag macros to the half-line registers, on
-# release 1.0's and release 1.1's extracted layouts (each from its views' SPEF)
+# release 1.0's and release 1.2's extracted layouts (each from its views' SPEF)
 eco-paths: $(FINAL).odb $(VIEWS)/$(DESIGN)_SS.spef $(ECO)/7_final.odb $(ECO)/views/$(DESIGN)_SS.spef
 	IN_DB=$(FINAL).odb SPEF=$(VIEWS)/$(DESIGN)_SS.spef SDC=$(SDC) \
 	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.0.txt
 	IN_DB=$(ECO)/7_final.odb SPEF=$(ECO)/views/$(DESIGN)_SS.spef SDC=$(SDC) \
-	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.1.txt
-	grep -h '^path report' $(ECO_REPORTS)/hit_path_1.0.txt $(ECO_REPORTS)/hit_path_1.1.txt
+	  $(OPENROAD) eco/path_report.tcl > $(ECO_REPORTS)/hit_path_1.2.txt
+	grep -h '^path report' $(ECO_REPORTS)/hit_path_1.0.txt $(ECO_REPORTS)/hit_path_1.2.txt
 
 endif

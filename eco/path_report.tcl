@@ -1,6 +1,6 @@
 source flow/late.tcl
 
-# The hit path of release 1.1 at SS on the extracted layout: from the tag
+# The hit path at SS on the extracted layout: from the tag
 # macros, through the compare and the way select, to the half-line registers
 # of both way muxes. The valid mask of way disable lies on it.
 set ::clock_tree_built 1

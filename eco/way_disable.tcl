@@ -541,6 +541,13 @@ foreach {way cell_name polarity} {0 _47603_ blocked 1 _47624_ blocked 2 _51108_ 
   }
 }
 
+# the patches of later releases, each a script of its own (ECO_MORE)
+if {[info exists ::env(ECO_MORE)]} {
+  foreach script $::env(ECO_MORE) {
+    source $script
+  }
+}
+
 # gates whose output no pin reads go again, until none is left
 set swept 0
 while 1 {
@@ -726,10 +733,10 @@ foreach {clock pattern} {clk clknet_leaf_*_clk_regs pclk clknet_*_leaf_pclk} {
 puts $channel [join $clock_report \n]
 
 # --- scan ---
-# Chains are traced from their scan_in ports. Each new clk flop joins a
-# different one of the shortest core chains, after the chain's flop nearest
-# to it, so that the core chains stay within one flop of each other. The pclk
-# flops join the one pclk chain.
+# Chains are traced from their scan_in ports. Each new clk flop joins one of
+# the core chains that are shortest at that point, after the chain's flop
+# nearest to it, so that the core chains stay within one flop of each other.
+# The pclk flops join the one pclk chain.
 proc scan_inputs {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -787,22 +794,19 @@ proc distance {a b} {
   lassign [$b getLocation] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set used {}
+set lengths $lengths_before
 set joined {}
 foreach inst $new_flops {
   set clock [[[$inst findITerm CLK] getNet] getName]
   if {[string match *pclk $clock]} {
     set open [list $scan_chains_core]
   } else {
-    set shortest [tcl::mathfunc::min {*}[lrange $lengths_before 0 end-1]]
+    set shortest [tcl::mathfunc::min {*}[lrange $lengths 0 end-1]]
     set open {}
     for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
-      if {[lindex $lengths_before $chain] == $shortest && $chain ni $used} {
+      if {[lindex $lengths $chain] == $shortest} {
         lappend open $chain
       }
-    }
-    if {$open eq {}} {
-      error "eco: no shortest core chain is left for [$inst getName]"
     }
   }
   set best {}
@@ -816,7 +820,7 @@ foreach inst $new_flops {
   }
   lassign $best gap chain after
   join_chain $inst $after
-  lappend used $chain
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
   lappend joined "[$inst getName] on chain $chain after [$after getName], [format %.1f [ord::dbu_to_microns $gap]] um"
 }
 set lengths_after {}
@@ -895,7 +899,7 @@ set changed_nets [lmap net [$block getNets] {
   set name
 }]
 estimate_parasitics -placement
-set kept_spef $build_dir/../l1d-1.1/eco_kept.spef
+set kept_spef [file dirname $out_db]/eco_kept.spef
 set dropped [spef_without $::env(ECO_SPEF) $kept_spef $changed_nets]
 foreach corner $corners {
   read_spef -corner $corner $kept_spef

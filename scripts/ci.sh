@@ -29,10 +29,10 @@ signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage -j 6 --ou
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
-# the same checks on release 1.1's patched copy of the RTL and bench
+# the same checks on release 1.2's patched copy of the RTL and bench
 make eco-src > build/ci/eco-src.log 2>&1 || { tail build/ci/eco-src.log; exit 1; }
-signoff run signoff/l1d-1.1.toml --only design,bench,mutants,coverage -j 4 --out build/signoff/ci-function-1.1 \
-  > build/ci/function-1.1.log 2>&1 &
+signoff run signoff/l1d-1.2.toml --only design,bench,mutants,coverage -j 4 --out build/signoff/ci-function-1.2 \
+  > build/ci/function-1.2.log 2>&1 &
 eco_function_pid=$!
 
 check flow make ci-flow
@@ -55,12 +55,12 @@ grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF|note: survivor" build/ci/function.log
 
 if wait $eco_function_pid; then
   passed=$((passed + 1))
-  echo "PASS function-1.1"
+  echo "PASS function-1.2"
 else
   failed=$((failed + 1))
-  echo "FAIL function-1.1, last lines of build/ci/function-1.1.log:"
+  echo "FAIL function-1.2, last lines of build/ci/function-1.2.log:"
 fi
-grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF|note: survivor" build/ci/function-1.1.log
+grep -E "^(PASS|FAIL|ERROR) |^SIGNOFF|note: survivor" build/ci/function-1.2.log
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Full sign-off of the built layouts, release 1.0 and the release 1.1 ECO on
+# Full sign-off of the built layouts, release 1.0 and the release 1.2 ECO on
 # it: the signoff command's checks and the project's own for each. An own check that fails is open only while signoff/pending
 # has a row under its key, and a row under a passing check is an error.
 # Usage: scripts/signoff.sh [extra signoff arguments, such as --record]
@@ -45,7 +45,7 @@ own() {
 # corners, beside the own checks
 signoff run signoff/l1d.toml -j 6 "$@" > build/signoff/l1d.log 2>&1 &
 signoff_pid=$!
-signoff run signoff/l1d-1.1.toml -j 6 "$@" > build/signoff/l1d-1.1.log 2>&1 &
+signoff run signoff/l1d-1.2.toml -j 6 "$@" > build/signoff/l1d-1.2.log 2>&1 &
 eco_pid=$!
 
 # own checks
@@ -58,8 +58,8 @@ own skew make check-skew METRICS_SPEF=build/l1d/views/l1d_SS.spef
 own floorplan make check-floorplan
 own liberty_strip make check-liberty-strip
 
-# the same own checks on release 1.1, where its layout or RTL differs
-eco=build/l1d-1.1
+# the same own checks on release 1.2, where its layout or RTL differs
+eco=build/l1d-1.2
 own eco_scan_shift make scan-shift BUILD=$eco ROUTED_DB=$eco/6_4_patch.odb
 own eco_xprop bash scripts/xprop.sh $eco/src/rtl $eco/xprop
 own eco_scan_chains make check-scan METRICS_DB=$eco/7_final.odb METRICS_LOGS=$eco/logs/metrics
@@ -69,7 +69,7 @@ own eco_skew make check-skew METRICS_DB=$eco/7_final.odb METRICS_SPEF=$eco/views
   METRICS_LOGS=$eco/logs/metrics
 
 signoff_status=0
-for config in l1d l1d-1.1; do
+for config in l1d l1d-1.2; do
   if [ $config = l1d ]; then
     wait $signoff_pid || signoff_status=1
   else

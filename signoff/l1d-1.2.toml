@@ -1,24 +1,25 @@
 include = ["signoff/l1d.limits.toml", "signoff/l1d.bumps.toml"]
-name = "l1d-1.1"
-# the patched copy of the RTL and bench, from eco/way_disable.patch (make eco-src)
-design = "build/l1d-1.1/design.json"
+name = "l1d-1.2"
+# the patched copy of the RTL and bench, from eco/way_disable.patch and
+# eco/lock_order.patch (make eco-src)
+design = "build/l1d-1.2/design.json"
 
 [files]
-synth = "build/l1d-1.1/1_synth.v"
+synth = "build/l1d-1.2/1_synth.v"
 odb = "$eco_odb"
-gds = "build/l1d-1.1/7_final.gds"
+gds = "build/l1d-1.2/7_final.gds"
 
 [vars]
-eco_odb = "build/l1d-1.1/7_final.odb"
+eco_odb = "build/l1d-1.2/7_final.odb"
 
-# Release 1.1 is a functional ECO on release 1.0's routed database: no cell
+# Release 1.2 is a functional ECO on release 1.0's routed database: no cell
 # of it moves, pins and outline stay, and the clock tree keeps its cells and
 # places. The new flops are sinks that the tree did not have.
 [frozen]
 start = "build/l1d/6_2_eco.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*", "clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk"]
-reason = "the way-disable registers are new flops, hung on existing leaf nets of clk and pclk; the patch stage's skew step swaps leaf buffers of the fill-line clocks to their SLVT twins in place (run 16: six of them, skew 75.5 to 74.4 ps at SS)"
+except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*", "u_apb_regs.way_off_seen*", "u_apb_regs.way_off_staged*", "u_apb_regs.run_check*", "clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk"]
+reason = "the way-disable and lock-order registers are new flops, hung on existing leaf nets of clk and pclk; the patch stage's skew step swaps leaf buffers of the fill-line clocks to their SLVT twins in place (run 17: eight of them, skew 76.9 to 74.1 ps at SS)"
 
 # scan ports in functional mode: the specification budgets them only in shift,
 # so they are held to the load-store unit's budget on the core clock
@@ -73,13 +74,13 @@ reason = "BIST result, written before result_ready rises and held until the next
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.u_way_off_request_sync.d", "preset_sync_n", "u_apb_regs.u_way_off_read_sync.d"]
-reason = "way-disable request, APB reset level and the mask in force read back, each a single level through a two-flop l1d_sync"
+reason = "way-disable write pulse, one pclk cycle long, APB reset level and the mask in force read back, each a single bit through a two-flop l1d_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.way_off_pending"]
-to = ["u_apb_regs.u_way_off_read_sync.d"]
-reason = "pending way mask, written only while LOCKED is 1 is refused, so it holds through the core's reset and sweep; clk loads it only in the sweep's last cycle while the synchronized request (u_way_off_request_sync) is high"
+to = ["u_apb_regs.way_off_staged"]
+reason = "written way mask, loaded by clk only in the first cycle of the synchronized write pulse (u_way_off_request_sync), which follows the write by two or three clk cycles; the next write is two pclk cycles later at the earliest"
 
 [[crossing]]
 scheme = "qualified"
