@@ -558,11 +558,19 @@ Release 1.1: way disable
 
 Release 1.1 adds way disable to release 1.0, so that a block whose BIST finds a faulty macro can run on the ways whose macros pass. Software turns ways off in the register ``WAY_OFF``, whose behaviour at the ports and across resets is given in the Interface chapter, sections Registers and Resets.
 
-``WAY_OFF`` is a register of its own, so that a write of ``CTRL`` that starts BIST or sets ``INJECT`` never changes it. A written value is pending until the core domain takes it in the last cycle of its reset sweep, when the cache holds no line and no access is in flight. The value crosses as a multi-bit value qualified by a synchronized request, and it is stable when it is taken, because writes are refused while ``LOCKED`` is 1. A reset of ``presetn`` alone cancels a pending value but never the mask in force. The mask in force is read back through a synchronizer on each bit. It changes only in the sweep cycle, so this is the one crossing of a multi-bit value without a qualifier.
+``WAY_OFF`` is a register of its own, so that a write of ``CTRL`` that starts BIST or sets ``INJECT`` never changes it. A written value is pending until the core domain takes it in the last cycle of its reset sweep, when the cache holds no line and no access is in flight. In release 1.2 an accepted write reaches the core domain as a pulse of one ``pclk`` cycle through a synchronizer, and the core domain copies the written value in the first cycle of the synchronized pulse, at least two ``pclk`` cycles before the next write can change it. It keeps the copy only while it is out of reset, has ended its sweep and has accepted no access, because ``LOCKED`` on ``pclk`` lags that state. The sweep then takes the core domain's copy, which never crosses a domain. Release 1.1 has the sweep take the ``pclk`` register itself, qualified by a synchronized request flag. A reset of ``presetn`` alone cancels a pending value but never the mask in force. The mask in force is read back through a synchronizer on each bit. It changes only in the sweep cycle, so this is the one crossing of a multi-bit value without a qualifier.
 
 An off way never hits, because the mask clears its valid bit where hits are formed in S2. The valid bit arrives ahead of the tag compare, so the mask goes in before its AND with the compare, and the way mux and its select wiring stay as they are. The mask is needed on the read data, and not only at fills, because a faulty tag macro can read valid. The BIST compare keeps the raw bit, and BIST still tests all 12 macros. An off way is never filled and counts as blocked in victim choice. The victim among the ways that stay on follows the tree pseudo-LRU with the off ways skipped, so that with both ways of a pair off the choice does not fall back to the same way after every miss. Hit and replay latencies and the virus throughput with all ways on do not change.
 
-Release 1.1 is delivered as a functional ECO on the routed database of release 1.0. The RTL in ``rtl/`` and the flow up to the threshold-swap stage stay as they are, so make still builds release 1.0. The RTL and testbench changes are the patch ``eco/way_disable.patch``, which make applies to a copy. The ECO itself is a script on that database, with a sign-off configuration of its own that includes the same limits and adds a ``[frozen]`` table. Every cell of release 1.0 stays in place and the clock tree is kept. The netlist patch adds only the gates that the change needs and is proved by equivalence. New cells go into the gaps, and a removed cell is listed among the frozen exceptions with its reason. Each new flop hangs on a branch added to a leaf net of its clock whose sinks are not the latest, with the net's old wires kept, and joins a different short scan chain, so the chains stay within one flop of each other. Only the changed nets are routed again. The ECO's configuration names a design file for the patched copy of the RTL and testbench, so that the rtl, bench and gatesim checks judge the new design. Its own targets are that no cell of release 1.0 moves and that slack, skew, SLVT share and IR drop stay within the limits of release 1.0.
+Release 1.2: lock order
+-----------------------
+
+``LOCKED`` is formed in the core domain and reaches ``pclk`` through a synchronizer, so for a few cycles after the first accepted access, or after ``rst_n`` is asserted, APB can still accept a write of ``START`` or ``WAY_OFF``. Release 1.2 has the core domain decide both again against its own state. A BIST request holds ``ls_req_ready`` low in the cycle in which it arrives, so no access can be accepted after the decision, and in the next cycle it starts BIST only if no access has been accepted since the core reset. A refused request is answered at once with ``DONE`` at 0, as a request that meets a core reset is. A ``WAY_OFF`` value is kept under the same condition, as described above. Every outcome is then one that an order of the two events allows, and BIST never runs over an accepted access. Releases 1.0 and 1.1 judge both writes on the ``pclk`` copy of ``LOCKED`` alone.
+
+Delivery as an ECO
+------------------
+
+Releases 1.1 and 1.2 are delivered as a functional ECO on the routed database of release 1.0. The RTL in ``rtl/`` and the flow up to the threshold-swap stage stay as they are, so make still builds release 1.0. The RTL and testbench changes of release 1.2 are the patches ``eco/way_disable.patch`` and ``eco/lock_order.patch``, which make applies in that order to a copy. The ECO itself is a script on that database, with a sign-off configuration of its own that includes the same limits and adds a ``[frozen]`` table. Every cell of release 1.0 stays in place and the clock tree is kept. The netlist patch adds only the gates that the change needs and is proved by equivalence. New cells go into the gaps, and a removed cell is listed among the frozen exceptions with its reason. Each new flop hangs on a branch added to a leaf net of its clock whose sinks are not the latest, with the net's old wires kept, and joins one of the scan chains that are shortest at that point, so the chains stay within one flop of each other. Only the changed nets are routed again. The ECO's configuration names a design file for the patched copy of the RTL and testbench, so that the rtl, bench and gatesim checks judge the new design. Its own targets are that no cell of release 1.0 moves and that slack, skew, SLVT share and IR drop stay within the limits of release 1.0.
 
 Targets
 -------

@@ -136,7 +136,7 @@ Clocks and resets
    * - ``clk``
      - the core clock, 900 MHz (1.111 ns) in functional mode and 100 MHz in shift mode. The block builds its own tree from the port, and its insertion delay is in the Liberty view.
    * - ``pclk``
-     - the APB clock, up to 100 MHz, with no phase or frequency relation to ``clk``. It may come from the same source as ``clk``, and the block still treats the two as asynchronous. 100 MHz in shift mode. ``pclk`` may stay stopped with ``presetn`` held asserted; every way is then on and BIST is not available.
+     - the APB clock, up to 100 MHz, with no phase relation to ``clk``. It may come from the same source as ``clk``, and the block still treats the two as asynchronous. 100 MHz in shift mode. In functional mode it must run at no more than half the frequency of ``clk``, because an accepted write of ``WAY_OFF`` reaches the core domain as a pulse of one ``pclk`` cycle. It has no lower bound. ``pclk`` may stay stopped with ``presetn`` held asserted; every way is then on and BIST is not available.
    * - ``rst_n``
      - the core reset, active low. It may be asserted and released at any time, because it is synchronized inside the block, but ``clk`` must run across the release.
    * - ``presetn``

@@ -294,9 +294,11 @@ The cases where requests can meet on one address or resource:
    * - held or skid access meeting a replay or an announced slot
      - the replay goes first and the held access next, with the color of its own page number; an announced slot never delays it
    * - BIST start after the first accepted access
-     - refused with ``apb_pslverr``; the cache is unaffected
+     - refused with ``apb_pslverr``, or in the first cycles after that access answered without error and ended without BIST (see Registers); the cache is unaffected
+   * - BIST start whose transfer overlaps the first accepted access
+     - either BIST runs first and the access is accepted after it ends, or the start ends without BIST and the access is served
    * - ``WAY_OFF`` write after the first accepted access (release 1.1)
-     - refused with ``apb_pslverr``. The mask in force and any pending value are unaffected.
+     - refused with ``apb_pslverr``, or in the first cycles after that access answered without error and without effect (see Registers). The mask in force and any pending value are unaffected.
 
 Misses and the L2 links
 -----------------------
@@ -405,6 +407,8 @@ The registers are on ``pclk`` and are reset by ``presetn``, except the mask of `
 Macro numbering for ``INJECT`` and ``FAIL``: 0 to 3 are the tag macros of ways 0 to 3, and 4 + 2w + h is the data macro of way w and half h.
 
 ``LOCKED`` is 1 while the core domain is in reset or sweeping, once it has accepted an access since its reset, and while BIST runs. A write of ``START`` while ``LOCKED`` is 1 is refused with ``apb_pslverr``. A write of ``CTRL`` with ``START`` at 0 is accepted at any time and sets ``INJECT`` only. ``DONE``, ``PASS`` and ``FAIL`` are cleared by ``START`` and set when BIST ends. ``PASS`` is 1 when ``DONE`` is 1 and no ``FAIL`` bit is set.
+
+``LOCKED`` reaches ``pclk`` through a synchronizer, so it can still read 0 for one ``clk`` cycle and three ``pclk`` cycles after the first accepted access or the assertion of ``rst_n``. A write of ``START`` or ``WAY_OFF`` in that window can be answered with ``apb_pslverr`` at 0, and the core domain decides it again when the write reaches it, a few ``clk`` cycles after the transfer. From release 1.2 a ``START`` runs BIST only if the core domain is then out of reset, has ended its sweep and has accepted no access since its reset. ``ls_req_ready`` is low from the cycle in which the request arrives until the decision, and then until BIST ends, so an access that was not accepted before the request arrived waits for BIST. Otherwise the request ends without BIST, as a request that meets a core reset does. ``BUSY`` then falls a few ``pclk`` cycles after the transfer, with ``DONE``, ``PASS`` and ``FAIL`` at 0, and ``LOCKED`` reads 1. A ``WAY_OFF`` write is kept by the core domain only under the same condition, and otherwise has no effect. A write whose transfer overlaps the assertion of ``rst_n`` therefore takes effect as if made before the reset, or, with a slow ``pclk`` whose transfer outlasts the sweep, as if made after it, or not at all. Releases 1.0 and 1.1 do not decide again: a ``START`` in the window runs BIST over the accepted access and loses the stores that it has answered, and in release 1.1 a ``WAY_OFF`` write in the window is taken at the next sweep.
 
 ``WAY_OFF`` exists from release 1.1. Release 1.0 does not list address 0x00C and refuses it. A way that is turned off never hits and is never filled, and the cache runs on the ways that remain with the same hit latencies. A write of ``WAY_OFF`` is refused with ``apb_pslverr`` while ``LOCKED`` is 1, and also when bits [3:0] are all 1, because at least one way must stay on. A refused write changes nothing. An accepted write does not take effect at once. Its value is pending until the core domain takes it in the last cycle of the sweep that follows the next core reset, when the cache holds no line and no access is in flight. A later accepted write replaces a pending value. Once taken, the same value is taken again at the end of every later sweep, so the mask stays in force across core resets. Bits [31:4] are ignored on a write.
 

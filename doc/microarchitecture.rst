@@ -426,14 +426,14 @@ Tag word
 Start-up and BIST
 -----------------
 
-After the core reset synchronizer releases, the pipe writes 0 into every tag macro for 256 cycles and clears the replacement and dirty state of each set. It then starts ``l1d_l2_link``, which grants the four fill credits and the two invalidate credits as pulses, and raises ``ls_req_ready`` when the grants are done. ``core_locked`` is a register that is 1 during reset, sweep and grants, from the first request handshake on, and while BIST is busy. The pipe drops ``ls_req_ready`` in the cycle of ``bist_start``, so no request is accepted once BIST has started.
+After the core reset synchronizer releases, the pipe writes 0 into every tag macro for 256 cycles and clears the replacement and dirty state of each set. It then starts ``l1d_l2_link``, which grants the four fill credits and the two invalidate credits as pulses, and raises ``ls_req_ready`` when the grants are done. ``core_locked`` is a register that is 1 during reset, sweep and grants, from the first request handshake on, and while BIST is busy. A BIST request reaches ``clk`` through ``u_request_sync`` and is seen for one cycle as ``run_begin``. In release 1.2 the pipe computes ``ls_req_ready`` for the next cycle low while ``run_begin`` or its copy one cycle later, ``run_check``, is high (``bist_request``), so no request is accepted after the cycle of ``run_begin``. In the cycle of ``run_check``, ``core_locked`` holds every request accepted up to then, and ``bist_start`` rises only when it is 0. Otherwise ``result_ready`` rises at once with ``result_done`` at 0, as in a core reset. From ``bist_start`` on, ``ls_req_ready`` stays low until BIST ends. Releases 1.0 and 1.1 raise ``bist_start`` from ``run_begin`` alone and lower ``ls_req_ready`` only from the cycle of ``bist_start``.
 
 While BIST is busy it owns every macro cycle with ``ce`` high on all 12 macros. The way muxes and the tag match compare each read word with ``expect_bit`` in the cycle after the read, when ``compare`` is high, and register one mismatch bit for each macro.
 
 Way disable
 -----------
 
-Release 1.1 adds a mask of the ways that are off, ``way_off``, four flops on ``clk`` in ``l1d_apb_regs`` that drive ``l1d_tag_match``. ``l1d_pipe`` only adds the ``sweep_end`` output, and every other unit is unchanged. An off way holds no line, because the mask changes only in the last cycle of the reset sweep, which clears every tag, and an off way is never filled afterwards.
+Release 1.1 adds a mask of the ways that are off, ``way_off``, four flops on ``clk`` in ``l1d_apb_regs`` that drive ``l1d_tag_match``. ``l1d_pipe`` adds the ``sweep_end`` output, and in release 1.2 the ``bist_request`` input (see Start-up and BIST). Every other unit is unchanged. The crossing below is that of release 1.2. An off way holds no line, because the mask changes only in the last cycle of the reset sweep, which clears every tag, and an off way is never filled afterwards.
 
 The mask is applied in S2, where hits are formed. The valid bit of each off way is cleared before its AND with the tag compare, so an off way never hits, in an access or in an invalidate lookup, and the way select that drives both way muxes never names it. The valid bit comes straight from the tag macro, ahead of the 26-bit compare, so the mask adds no delay to the way-select path and the way muxes are not rebuilt. The mask is needed on the read data and not only at fills, because a faulty tag macro can read valid in a way that was never filled. The BIST compare takes the raw tag word, so BIST still tests the tag macros of off ways.
 
@@ -449,23 +449,29 @@ In victim choice an off way counts as blocked. The victim is the first empty way
    * - ``way_off_pending``
      - ``pclk``
      - value of the last accepted write of ``WAY_OFF``. No reset, so a reset of ``pclk`` never changes the bits that ``clk`` samples.
-   * - ``way_off_requested``
+   * - ``way_off_written``
      - ``pclk``
-     - set by an accepted write, cleared by the synchronized ``presetn``
+     - 1 for one cycle after an accepted write, cleared by the synchronized ``presetn``
    * - ``way_off_request_sync``
      - ``clk``
-     - ``way_off_requested`` through ``l1d_sync``, the qualifier of the crossing
+     - ``way_off_written`` through ``l1d_sync``, the qualifier of the crossing
+   * - ``way_off_seen``
+     - ``clk``
+     - ``way_off_request_sync`` one cycle later. ``way_off_arrived`` is 1 in the first cycle of the pulse.
+   * - ``way_off_staged``, ``way_off_staged_valid``
+     - ``clk``
+     - the value kept by the core domain. Loaded from ``way_off_pending`` when ``way_off_arrived`` is 1 while the synchronized core reset is released and ``core_locked`` is 0. The valid flag is cleared while ``apb_reset_released`` is 0.
    * - ``apb_reset_released``
      - ``clk``
      - ``preset_sync_n`` through ``l1d_sync``
    * - ``way_off``
      - ``clk``
-     - mask in force. Loaded from ``way_off_pending`` when ``sweep_end`` and ``way_off_request_sync`` are both 1, cleared when the synchronized core reset is asserted while ``apb_reset_released`` is 0.
+     - mask in force. Loaded from ``way_off_staged`` when ``sweep_end`` and ``way_off_staged_valid`` are both 1, cleared when the synchronized core reset is asserted while ``apb_reset_released`` is 0.
    * - ``way_off_read``
      - ``pclk``
      - ``way_off`` through a four-bit ``l1d_sync``, returned by a read of ``WAY_OFF``
 
-``l1d_pipe`` raises ``sweep_end`` in the last cycle of the sweep (sweep count 255). The value is taken there through a qualified crossing. ``way_off_pending`` is stable at that point, because the ``pclk`` side has seen ``LOCKED`` high since the core reset began and refuses every write of ``WAY_OFF``. The request flag stays set after the take, so every later sweep loads the same value again. ``presetn`` clears only the flag, which reaches ``clk`` two cycles later. A ``presetn`` asserted in the last cycles of a sweep can therefore let the pending value be taken, or not, which the Interface chapter leaves free.
+The qualified crossing is the copy into ``way_off_staged``. It is made two or three ``clk`` cycles after the write, and ``way_off_pending`` changes again only at the next accepted write, at least two ``pclk`` cycles later, which is why ``pclk`` must run at no more than half the frequency of ``clk``. The pulse is not refused on the ``pclk`` side when ``LOCKED`` lags, so the core domain checks its own state, and a write that arrives in reset, in the sweep or after an access changes nothing. ``l1d_pipe`` raises ``sweep_end`` in the last cycle of the sweep (sweep count 255), where ``way_off`` is loaded from ``way_off_staged`` within the ``clk`` domain. The valid flag stays set after the take, so every later sweep loads the same value again. ``presetn`` clears only the flag, through ``apb_reset_released``, two or three cycles after it is asserted. A ``presetn`` asserted in the last cycles of a sweep can therefore let the kept value be taken, or not, which the Interface chapter leaves free.
 
 The read-back is the one place where a multi-bit value crosses with a synchronizer on each bit. The bits can arrive in different ``pclk`` cycles, but ``way_off`` changes only in the sweep cycle, while ``LOCKED`` is 1, so at most the reads in the few ``pclk`` cycles after the sweep can see a mix of the old and new mask.
 
@@ -523,9 +529,9 @@ Wide registers that load rarely are clocked through ``l1d_clock_gate``, whose te
    * - ``way_off``
      - none
      - synchronous, only while both the core reset and the synchronized APB reset are asserted
-   * - ``way_off_pending``
+   * - ``way_off_pending``, ``way_off_staged``
      - none
-     - none, behind ``way_off_requested``
+     - none, behind ``way_off_written`` and ``way_off_staged_valid``
 
 Timing
 ------

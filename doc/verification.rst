@@ -399,7 +399,34 @@ The virus visits the four lines of each set in turn (set = access index modulo 2
 
 ``l1d_probe`` of the copy holds the assertion that ``way_off`` in ``l1d_apb_regs`` changes only at the end of the last cycle of the sweep (``sweep_end``), apart from the clear while both the core reset and the synchronized APB reset are asserted, and that it never has all four bits set. With a way off, the probe also fails a run when the way select names an off way, when a valid tag or data is written into an off way outside BIST, when an invalidate lookup finds an off way, or when a store-buffer entry holds one.
 
-The two repair runs and ``way_off_presetn`` plant faults, so they fail at once when fewer than all 12 macro models can take one, as ``bist_fault`` does. ``way_off_presetn`` also reads the sweep position from the probe and fails when the probe is not bound. These runs therefore run only in ``tb/run.sh`` of the copy, and sign-off's bench check of release 1.1 runs the same twelve runs as that of release 1.0. The Results section below covers release 1.0 only.
+The two repair runs and ``way_off_presetn`` plant faults, so they fail at once when fewer than all 12 macro models can take one, as ``bist_fault`` does. ``way_off_presetn`` also reads the sweep position from the probe and fails when the probe is not bound. These runs therefore run only in ``tb/run.sh`` of the copy.
+
+Sign-off takes at most twelve runs. Its bench check of release 1.2 runs eleven of release 1.0's twelve, without ``hits``, and ``+test=way_off_regs``, which runs the sequence of ``way_off_refused`` and then that of ``way_off_ctrl`` after a reset of both domains. ``replay`` and ``drain`` also measure the hit latency, so the figure of that check is the largest hit latency of ``replay``, 6 cycles with the hits held behind a replay. Release 1.1's sign-off set had ``way_off_ctrl`` and ``way_off_refused`` in place of ``credits`` and ``drain``, so its bench, gate-level and mutant checks ran neither. The Results section below covers release 1.0 only.
+
+Lock order
+----------
+
+Release 1.2 adds four directed runs for a ``START`` or ``WAY_OFF`` write that meets the first accepted access or the assertion of ``rst_n`` (Interface chapter, section Registers). They are part of the release 1.2 copy of the bench, from ``eco/lock_order.patch``, and run with the L2 model serving reads without delay. Each fails on the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - drives
+     - checks
+   * - ``+test=start_after_access``
+     - after power-on, a doubleword store of 0x0123456789abcdef to a line that is not present as the first access, and ``apb_psel`` raised for a ``START`` 0.2 ns after the first rising edge of ``pclk`` after its handshake, which falls 0.15 to 0.95 ns before that edge; then a load of the same doubleword
+     - BIST does not run. With ``apb_pslverr`` at 0, ``BUSY`` falls within 12 ``pclk`` cycles with ``DONE``, ``PASS`` and ``FAIL`` at 0, and ``ls_req_ready`` is never low for 1,000 cycles over a BIST's length. The load returns the stored data, and the memories agree after the final flush.
+   * - ``+test=start_before_access``
+     - the same store and load after a core reset in each of 24 steps, with the store's handshake from 0.7 to 26.6 ns after the ``START``'s setup edge
+     - in each step, either BIST runs and the store is accepted only after BIST ends with ``PASS``, or the outcome of ``start_after_access``; the load returns the stored data. The run prints how many steps ran BIST, were refused, and were answered without BIST.
+   * - ``+test=way_off_after_access``
+     - 0x1 written to ``WAY_OFF`` while unlocked, the first access as above, and a ``WAY_OFF`` write of 0x3 timed as the ``START`` above, then a core reset; again after power-on with no value pending
+     - ``WAY_OFF`` reads 0x1, and 0x0 in the second part
+   * - ``+test=way_off_at_reset``
+     - ``rst_n`` asserted 0.1 ns before the setup edge of a ``WAY_OFF`` write of 0x8, with and without 0x2 pending. Then, with ``pclk`` at 200 ns, 13 trials in which the write's first access-phase edge falls from 16 cycles before to 12 cycles after the last cycle of the sweep, and one with a 4-cycle reset whose sweep ends within the access phase.
+     - the mask in force after the sweep and after one more core reset: unchanged where the core domain decides in reset, sweep or credit grant, and the written value pending where it decides after ``ls_req_ready`` has risen. Either outcome is taken in the 5 cycles between, and the bench follows the one read back.
 
 Running
 -------
