@@ -6,6 +6,8 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. One `make signoff SIGNOFF_ARGS=--record` at commit 26f1ebc, in a clean clone with an empty build/, built release 1.0, the ECO on it and the views of both, and ended in **SIGNOFF PASS** for both (28 and 29 checks, the ECO's frozen, equiv and rtl among them) with every own check passing, in 4:22 hours (run 17, runs/17-from-empty.rst). Release 1.1 is **signed off** and declared at commit 26f1ebc.
 
+Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's. Release 1.2's layout and its sign-off have **not been run** (What is open), so it is not signed off.
+
 The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF in run 14 and +2.5 ps in run 17's rebuild; skew 76.4 and 77.0 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
 ## Targets and results
@@ -59,14 +61,16 @@ Figures of the run: 52,400 endpoints timed, 98.1 mW at the virus workload, 9,665
 
 Release 1.0 is the layout of run 14 at commit c8e79d0: the GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode that `make views` writes to build/l1d/views/, with the IR and activity views of `make handoff`. doc/integration.rst tells chip integration how to place and supply the block. The release is rebuilt by `make signoff` from a checkout of that commit.
 
-## Release 1.1
+## Releases 1.1 and 1.2
 
 Release 1.1 adds way disable. Software turns off the ways that hold a macro that BIST failed, in the register `WAY_OFF` at 0x00C, and the cache runs on the others with the same hit latencies (Interface chapter, sections Registers and Resets; the repair sequence is in the integration notes). It is a functional ECO on release 1.0's routed database, in the form that the requirements give for an ECO:
 
 - rtl/ and every stage up to the threshold-swap ECO stage (build/l1d/6_2_eco.odb) are release 1.0's, so `make` still builds release 1.0 from them;
-- the RTL and bench changes are eco/way_disable.patch, which `make eco-src` applies to a copy in build/l1d-1.1/src;
+- the RTL and bench changes are eco/way_disable.patch, which `make eco-src` applies to a copy in build/l1d-1.2/src, followed by release 1.2's eco/lock_order.patch;
 - eco/way_disable.tcl patches 6_2_eco.odb with 21 flops and 116 other cells, legalizes only the new cells, and routes the changed nets with every other net's wires held as obstructions, releasing the held nets whose wires lie on or beside a new cell (flow/patch_route.py; eco/eco.mk: `make eco-layout`, then `eco-finish`, `eco-views`, `eco-handoff`);
-- signoff/l1d-1.1.toml signs it off with the same locked limits and a `[frozen]` table against build/l1d/6_2_eco.odb.
+- signoff/l1d-1.2.toml signs it off with the same locked limits and a `[frozen]` table against build/l1d/6_2_eco.odb.
+
+Release 1.2 adds the lock order to release 1.1 in the same form: eco/lock_order.tcl, which eco/way_disable.tcl sources after its own gates (`ECO_MORE`), adds 7 flops and their gates. Tried on a global-route database of release 1.0 (not the routed one, and before repair), the netlist patch gave 28 new flops, and signoff's equiv check proved 11,476 of 11,476 registers and 441 of 441 outputs equal to the synthesis of the patched copy. Release 1.1 is built by eco/way_disable.patch and eco/way_disable.tcl alone, in build/l1d-1.1 with signoff/l1d-1.1.toml, by `make signoff` at commit 26f1ebc. The table below is release 1.1's, from that commit.
 
 `make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
 
@@ -81,7 +85,7 @@ Run 15 built release 1.0 again from an empty build/ in a clean clone (commit 636
 | SLVT share | 0.91% of 57,467 cells | run 17, `make check-slvt` |
 | power and static drop at the virus workload (estimates) | 98.08 mW; 1.393% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 17, signoff `power` and `ir` |
 | SS path from the tag macros to the half-line registers | +31.6 ps (release 1.0: +30.6 ps) | `make eco-paths` after run 17's sign-off |
-| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.377% of lines and 99.065% of branches, mutants 27 of 30 and 20 of 20 | run 17, signoff, and `make ci` |
+| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.377% of lines and 99.065% of branches, mutants 27 of 30 and 20 of 20. The twelve runs had `way_off_ctrl` and `way_off_refused` in place of `credits` and `drain`, so release 1.1's bench, gate-level and mutant checks ran neither. | run 17, signoff, and `make ci` |
 | patched bench, every run | 33 of 34 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 15 and `make ci` |
 | virus throughput with every way on, and with way 2 off | 0.955 accesses per cycle; 0.147 with a way off (information: 10,080 of 20,480 accesses refill, see the Verification chapter) | bench `+test=virus`, `+test=virus_way_off`, run 15 |
 | cells added, resized, removed, moved | 137 (21 flops, 90 gates, 3 port buffers, 23 repair buffers), 2 (to SLVT in place), 0, 0 | build/l1d-1.1/reports/eco.txt, runs 16 and 17 |
@@ -110,7 +114,7 @@ Two builds of the same scripts do not come out the same. Run 15 built release 1.
 
 The project needs the installed tools `signoff` (the sign-off command), `yosys`, `openroad`, `verilator`, Icarus Verilog (`iverilog`, for the scan shift and four-state simulations), a Python with the `klayout` module (`$PYTHON_EXE`, for the GDS) and, for the protocol models, `rumur` (Debian package). The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 26 bench runs. For release 1.1 it applies eco/way_disable.patch to a copy, runs `signoff run signoff/l1d-1.1.toml --only design,bench,mutants,coverage` on it and all 34 bench runs of the patched bench (`make eco-bench`, one of them a listed miss in the copy's tb/pending), and prints a closing line of passed and failed checks.
+The test command is `make ci`. It runs `signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database, the floorplan check with its two bad cases, the check of the activity and IR generators with their bad inputs and all 26 bench runs. For release 1.2 it applies eco/way_disable.patch and eco/lock_order.patch to a copy, runs `signoff run signoff/l1d-1.2.toml --only design,bench,mutants,coverage` on it and all 39 bench runs of the patched bench (`make eco-bench`, one of them a listed miss in the copy's tb/pending), and prints a closing line of passed and failed checks.
 
 The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage included, and the hand-off views (`ROUTED_DB=...` names another routed database for fill and GDS), then runs `signoff run signoff/l1d.toml` and the project's own checks for what signoff does not measure: the scan shift simulation, the four-state simulation, the scan chain, utilization, SLVT and skew checks, the floorplan check and the check of the macro Liberty copy. Each own check runs its bad cases too. An own check that fails is open only under a row of its key in signoff/pending. `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. After the sign-off, whatever its verdict, `make handoff` draws the activity and IR views from its power and IR tables.
 
@@ -126,16 +130,18 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 | `make early` | `signoff run --early` on the global-placement database |
 | `make check-floorplan`, `check-metrics`, `scan-shift`, `xprop` | the own checks, each with its bad cases |
 | `make check-views` | the activity and IR generators on a small hand-made layout, then their 11 bad inputs |
-| `make eco-src`, `eco-synth`, `eco-bench` | release 1.1's patched copy of the RTL and bench, its synthesis (the netlist that equivalence compares with) and its 34 bench runs |
-| `make eco-layout`, `eco-finish`, `eco-views`, `eco-handoff` | release 1.1's netlist patch on 6_2_eco.odb, its route, skew step and reports (build/l1d-1.1/), fill and GDS, views, and the IR, activity and marked-cell pictures |
+| `make eco-src`, `eco-synth`, `eco-bench` | release 1.2's patched copy of the RTL and bench, its synthesis (the netlist that equivalence compares with) and its 39 bench runs |
+| `make eco-layout`, `eco-finish`, `eco-views`, `eco-handoff` | release 1.2's netlist patch on 6_2_eco.odb, its route, skew step and reports (build/l1d-1.2/), fill and GDS, views, and the IR, activity and marked-cell pictures |
 | `make eco-copies`, `eco-paths` | the gates of release 1.0's netlist that carry the signals the patch changes (eco/copies.py); the SS hit path from the tag macros to the half-line registers on both releases |
 | `make ci` | the CI checks |
-| `make signoff` | every stage, release 1.1's ECO, the views and the full sign-off of both releases |
+| `make signoff` | every stage, release 1.2's ECO, the views and the full sign-off of releases 1.0 and 1.2 |
 
 `build/` is created by the flow; it may be a link to a cache folder.
 
 ## What is open
 
+- Release 1.2 has not been laid out or signed off. Its netlist patch was run only on a global-route database of release 1.0, as a trial, with the equivalence result above; the patch on the routed database, its repair, route, skew step, views and `make signoff` have not been run. Until they pass, the signed-off releases are 1.0 and 1.1, which have the fault in the order of a BIST start and the first access.
+- In the four lock-order runs, `apb_pslverr` was 0 at every timing tried, on both RTLs, because the `pclk` copy of `LOCKED` always lagged there. The checks of a refused write in those runs have therefore not run; `way_off_refused` and `reset_core` cover refusal while `LOCKED` reads 1.
 - Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14 and +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14 and 77.0 ps in run 17, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
 - The macro hookup misses its 20 ps lead by up to 42 ps (`u_tag3` 22.3 ps after its drivers), because no tree net of the wanted arrival lies within 100 um of some macros.
 - The global-route setting that keeps M2 and M3 spare halved the detailed route (1:29 against 3:15 hours) on this one route, and cost setup at global route (+4.6 ps against +11.5 ps), which the ECO stage made up with 14 SLVT swaps.
