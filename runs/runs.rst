@@ -186,6 +186,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 7 iterations; 1.1: route of 308 nets (223 changed, 85 held nets released) in 4 rounds, 0 router markers, 5 markers of the route step's own check
      - 1.0: 9,666; 1.1: 9,684
      - 17-from-empty.rst
+   * - 18
+     - release 1.2's lock order: eco/lock_order.patch on the bench, sign-off's twelve runs chosen, and eco/lock_order.tcl tried on release 1.0's global-route database (28 new flops with way disable)
+     - bench: the four lock-order runs fail on release 1.1's RTL and pass on release 1.2's; signoff equiv on the trial database 11,476 of 11,476 registers; no layout of release 1.2
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 18-lock-order.rst
 
 Release 1.0
 -----------

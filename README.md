@@ -6,7 +6,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. One `make signoff SIGNOFF_ARGS=--record` at commit 26f1ebc, in a clean clone with an empty build/, built release 1.0, the ECO on it and the views of both, and ended in **SIGNOFF PASS** for both (28 and 29 checks, the ECO's frozen, equiv and rtl among them) with every own check passing, in 4:22 hours (run 17, runs/17-from-empty.rst). Release 1.1 is **signed off** and declared at commit 26f1ebc.
 
-Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's. Release 1.2's layout and its sign-off have **not been run** (What is open), so it is not signed off.
+Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's (run 18, runs/18-lock-order.rst). Release 1.2's layout and its sign-off have **not been run** (What is open), so it is not signed off.
 
 The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF in run 14 and +2.5 ps in run 17's rebuild; skew 76.4 and 77.0 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
@@ -70,7 +70,7 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 - eco/way_disable.tcl patches 6_2_eco.odb with 21 flops and 116 other cells, legalizes only the new cells, and routes the changed nets with every other net's wires held as obstructions, releasing the held nets whose wires lie on or beside a new cell (flow/patch_route.py; eco/eco.mk: `make eco-layout`, then `eco-finish`, `eco-views`, `eco-handoff`);
 - signoff/l1d-1.2.toml signs it off with the same locked limits and a `[frozen]` table against build/l1d/6_2_eco.odb.
 
-Release 1.2 adds the lock order to release 1.1 in the same form: eco/lock_order.tcl, which eco/way_disable.tcl sources after its own gates (`ECO_MORE`), adds 7 flops and their gates. Tried on a global-route database of release 1.0 (not the routed one, and before repair), the netlist patch gave 28 new flops, and signoff's equiv check proved 11,476 of 11,476 registers and 441 of 441 outputs equal to the synthesis of the patched copy. Release 1.1 is built by eco/way_disable.patch and eco/way_disable.tcl alone, in build/l1d-1.1 with signoff/l1d-1.1.toml, by `make signoff` at commit 26f1ebc. The table below is release 1.1's, from that commit.
+Release 1.2 adds the lock order to release 1.1 in the same form: eco/lock_order.tcl, which eco/way_disable.tcl sources after its own gates (`ECO_MORE`), adds 7 flops and their gates. Tried on a global-route database of release 1.0 (not the routed one, and before repair), the netlist patch gave 28 new flops, and signoff's equiv check proved 11,476 of 11,476 registers and 441 of 441 outputs equal to the synthesis of the patched copy (run 18). Release 1.1 is built by eco/way_disable.patch and eco/way_disable.tcl alone, in build/l1d-1.1 with signoff/l1d-1.1.toml, by `make signoff` at commit 26f1ebc. The table below is release 1.1's, from that commit.
 
 `make signoff` builds both and signs off both. Release 1.0 alone is `make finish views` and `signoff run signoff/l1d.toml` at this commit, and its sign-off run is `make signoff` at commit c8e79d0.
 
@@ -141,6 +141,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 ## What is open
 
 - Release 1.2 has not been laid out or signed off. Its netlist patch was run only on a global-route database of release 1.0, as a trial, with the equivalence result above; the patch on the routed database, its repair, route, skew step, views and `make signoff` have not been run. Until they pass, the signed-off releases are 1.0 and 1.1, which have the fault in the order of a BIST start and the first access.
+- Release 1.2's patched copy passes signoff's design, bench, coverage and mutant checks with its twelve runs (99.385% of lines, 99.074% of branches, mutants 27 of 30 and 20 of 20) and `make eco-bench` (38 of 39 runs, `way_off_reset_order` the listed miss), in run 18. Its bench check reads a hit latency of 6 cycles, because `hits` left the twelve runs and `replay` measures the hits held behind a replay.
 - In the four lock-order runs, `apb_pslverr` was 0 at every timing tried, on both RTLs, because the `pclk` copy of `LOCKED` always lagged there. The checks of a refused write in those runs have therefore not run; `way_off_refused` and `reset_core` cover refusal while `LOCKED` reads 1.
 - Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14 and +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14 and 77.0 ps in run 17, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
 - The macro hookup misses its 20 ps lead by up to 42 ps (`u_tag3` 22.3 ps after its drivers), because no tree net of the wanted arrival lies within 100 um of some macros.
