@@ -1,7 +1,7 @@
 Run 18: release 1.2's lock order, on the bench and as a trial netlist patch
 ===========================================================================
 
-Run 18 covers release 1.2 up to its layout: the RTL and bench patch eco/lock_order.patch on the four directed runs that show the fault, the choice of sign-off's twelve runs, and a trial of the netlist patch eco/lock_order.tcl. Release 1.0 was built again from an empty build/ at commit 9fc52fd's flow, to global route, for the trial, and its detailed route ran on; release 1.2's patch on the routed database, its route and its sign-off were not run.
+Run 18 covers release 1.2 up to its layout: the RTL and bench patch eco/lock_order.patch on the four directed runs that show the fault, the choice of sign-off's twelve runs, a trial of the netlist patch eco/lock_order.tcl, and the start of the ECO on the routed database. Release 1.0 was built again from an empty build/ with the flow of commit 9fc52fd (``make eco``, in the checkout, not a clean clone), the trial ran on its global-route database, and ``make eco-views`` at commit 1c7c68b then started release 1.2's ECO on its threshold-swap database. The ECO's route had not ended when the run was stopped, and nothing of release 1.2 was signed off.
 
 Fault and mend
 --------------
@@ -72,8 +72,24 @@ The netlist-patch part of eco/way_disable.tcl, up to its repair step and without
 
 The first try stopped because the old rule, a different one of the shortest chains for each new flop, ran out of chains with 15 new ``clk`` flops; a new flop now joins one of the chains that are shortest at that point. Four of them then join chains whose nearest flop is 137 to 155 um away. ``signoff run signoff/l1d-1.2.toml --only equiv`` on the written database passed: 11,476 of 11,476 registers, their clocks and resets, and 441 of 441 outputs equal to the synthesis of the patched copy. On the same global-route database, with placement parasitics, ``u_pipe.ready_q``'s D pin, which takes the new gate, had 332.9 ps of setup slack at SS.
 
+Release 1.0 and the ECO on it
+-----------------------------
+
+Release 1.0's detailed route ran 7 iterations (21,488, 2,825, 1,421 markers after the first three, 0 after the seventh) in about 3.5 hours, against 1:39 hours in run 17, with the bench builds and mutant runs above on the same machine. Its ECO stage made 24 threshold swaps (run 17: 27), and its own timing read setup +24.0 ps at SS and hold +2.0 ps at FF (estimates of that stage, not sign-off).
+
+Release 1.2's netlist patch on that database (build/l1d-1.2/reports/eco.txt)::
+
+    before: SS 24.0 8.6 FF 201.7 2.0 (corner, worst setup, worst hold in ps)
+    scan chain lengths after: 758 759 758 758 758 759 758 758 758 758 758 758 758 758 758 100
+    after the patch: SS -9.1 -59.0 FF 201.7 -33.9
+    after repair: SS 10.5 8.6 FF 197.2 2.0
+    cells added 195, resized 3, removed 0, moved 0
+    nets to route: 298
+
+The 195 cells are the 28 flops and the gates of both patches with the port and repair buffers; no cell of release 1.0 moved or went. The first round of the route took 303 changed nets and 109 held nets under or beside new cells and ended with 19 markers in 30.5 minutes, which named 13 more held nets; the second round was running when the run was stopped.
+
 Not run
 -------
 
-- Release 1.2's netlist patch on the routed database (6_2_eco.odb), its repair, legalization and route, its skew step, fill, GDS and views, and ``make signoff``.
+- The end of release 1.2's route, its skew step, fill, GDS and views, and ``make signoff`` of releases 1.0 and 1.2.
 - A case in which APB refuses the write: ``apb_pslverr`` was 0 at every timing of the four runs.
