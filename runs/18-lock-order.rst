@@ -86,7 +86,7 @@ Release 1.2's netlist patch on that database (build/l1d-1.2/reports/eco.txt)::
     cells added 195, resized 3, removed 0, moved 0
     nets to route: 298
 
-The 195 cells are the 28 flops and the gates of both patches with the port and repair buffers; no cell of release 1.0 moved or went. The first round of the route took 303 changed nets and 109 held nets under or beside new cells and ended with 19 markers in 30.5 minutes, which named 13 more held nets; the second round was running when the run was stopped.
+The 195 cells are the 28 flops and the gates of both patches with the port and repair buffers; no cell of release 1.0 moved or went. The first round of the route took 303 changed nets and 109 held nets under or beside new cells and ended with 19 markers in 30.5 minutes, which named 13 more held nets. The second round, 303 changed and 127 released nets, ended with 12 markers in 21.2 minutes, which named 3 more, and the third round was running when the run was stopped.
 
 Not run
 -------

@@ -188,12 +188,12 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 17-from-empty.rst
    * - 18
      - release 1.2's lock order: eco/lock_order.patch on the bench, sign-off's twelve runs chosen, and eco/lock_order.tcl tried on release 1.0's global-route database (28 new flops with way disable)
-     - bench: the four lock-order runs fail on release 1.1's RTL and pass on release 1.2's; signoff equiv on the trial database 11,476 of 11,476 registers; release 1.2's ECO on the routed database (195 cells added, 0 moved) stopped in its second route round; nothing signed off
+     - bench: the four lock-order runs fail on release 1.1's RTL and pass on release 1.2's; signoff equiv on the trial database 11,476 of 11,476 registers; release 1.2's ECO on the routed database (195 cells added, 0 moved) stopped in its third route round; nothing signed off
      - 1.2: +10.5 after the ECO's repair (estimate)
      - not timed
      - 1.2: +2.0 at FF after the ECO's repair (estimate)
      - 0
-     - 1.0: 0 router markers after 7 iterations; 1.2: 19 after route round 1
+     - 1.0: 0 router markers after 7 iterations; 1.2: 19 after route round 1, 12 after round 2
      - not measured
      - 18-lock-order.rst
 

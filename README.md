@@ -140,7 +140,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Release 1.2 has not been laid out or signed off. Its netlist patch was tried on a global-route database of release 1.0, with the equivalence result above, and then run on release 1.0's routed database in run 18: 195 cells added (28 flops), 3 resized, none moved or removed, setup +10.5 ps at SS and hold +2.0 ps at FF after repair (estimates of the ECO step). Its route ended round 1 with 19 markers and was stopped in round 2, so its skew step, views and `make signoff` have not been run. Until they pass, the signed-off releases are 1.0 and 1.1, which have the fault in the order of a BIST start and the first access.
+- Release 1.2 has not been laid out or signed off. Its netlist patch was tried on a global-route database of release 1.0, with the equivalence result above, and then run on release 1.0's routed database in run 18: 195 cells added (28 flops), 3 resized, none moved or removed, setup +10.5 ps at SS and hold +2.0 ps at FF after repair (estimates of the ECO step). Its route ended round 1 with 19 markers and round 2 with 12, and was stopped in round 3, so its skew step, views and `make signoff` have not been run. Until they pass, the signed-off releases are 1.0 and 1.1, which have the fault in the order of a BIST start and the first access.
 - Release 1.2's patched copy passes signoff's design, bench, coverage and mutant checks with its twelve runs (99.385% of lines, 99.074% of branches, mutants 27 of 30 and 20 of 20) and `make eco-bench` (38 of 39 runs, `way_off_reset_order` the listed miss), in run 18. Its bench check reads a hit latency of 6 cycles, because `hits` left the twelve runs and `replay` measures the hits held behind a replay.
 - In the four lock-order runs, `apb_pslverr` was 0 at every timing tried, on both RTLs, because the `pclk` copy of `LOCKED` always lagged there. The checks of a refused write in those runs have therefore not run; `way_off_refused` and `reset_core` cover refusal while `LOCKED` reads 1.
 - Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14 and +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14 and 77.0 ps in run 17, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
