@@ -229,7 +229,7 @@ Each accepted request takes exactly one page number from the TLB link, in reques
 
 Every access, load or store, gets exactly one response with its ``ls_req_id``. The load-store unit must not reuse an id until its response has been taken, so at most 16 accesses are in flight. A store response means that the store is visible to every later load of this core. Responses can leave in a different order from their requests, but only between accesses to different lines. Accesses to one line respond in request order.
 
-``ls_req_ready`` is driven from a register. It is low during reset, during the valid-bit sweep that follows reset, while BIST runs, and in a cycle that the cache gives to one of its own operations (fills, evictions, invalidates, drains, reissued misses). It is also low while the accesses in flight could fill the response queue, and while the store-buffer entries in use plus the stores in flight that have not yet reached the buffer reach the buffer's depth.
+``ls_req_ready`` is driven from a register. It is low during reset, during the valid-bit sweep that follows reset, while BIST runs, from release 1.2 for two cycles when a BIST request reaches the core domain, and in a cycle that the cache gives to one of its own operations (fills, evictions, invalidates, drains, reissued misses). It is also low while the accesses in flight could fill the response queue, and while the store-buffer entries in use plus the stores in flight that have not yet reached the buffer reach the buffer's depth.
 
 Latency
 ~~~~~~~
