@@ -93,3 +93,4 @@ Not run
 
 - The end of release 1.2's route, its skew step, fill, GDS and views, and ``make signoff`` of releases 1.0 and 1.2.
 - A case in which APB refuses the write: ``apb_pslverr`` was 0 at every timing of the four runs.
+- No layout picture is part of this record: release 1.2's layout did not reach fill and GDS, and release 1.0's layout of this build was not drawn.
