@@ -71,7 +71,12 @@ die = block.getDieArea()
 boxes = []
 for name in rerouted:
     net = block.findNet(name)
-    if net is None or net.getWire() is None:
+    if net is None:
+        fail(f"rerouted net {name} is not in {in_db}")
+    if net.getWire() is None:
+        # a net with one pin has nothing to join (see flow/patch_route.py)
+        if len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
         fail(f"rerouted net {name} has no wires in {in_db}")
     xs, ys = [], []
     path_iter = odb.dbWirePathItr()

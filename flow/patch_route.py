@@ -462,6 +462,7 @@ if violations and round_index < last_round:
 # never touched
 rerouted = sorted(changed | set(released))
 unrouted = []
+pinless = []
 copied = 0
 for name in rerouted:
     source = block.findNet(name)
@@ -469,7 +470,12 @@ for name in rerouted:
     if source is None or target is None:
         fail(f"net {name} is missing from a copy of the database")
     if source.getWire() is None:
-        unrouted.append(name)
+        # a net left with one pin, such as the output of a cell whose load
+        # the patch moved to a new gate, has nothing to join
+        if len(target.getITerms()) + len(target.getBTerms()) < 2:
+            pinless.append(name)
+        else:
+            unrouted.append(name)
         continue
     if target.getWire() is not None:
         odb.dbWire_destroy(target.getWire())
@@ -485,6 +491,7 @@ changed_wires = [
 report.write(
     f"  held nets whose wires differ in the output copy: {len(changed_wires)}\n"
     f"  rerouted nets whose wires went to the output copy: {copied}, left without wires: {len(unrouted)}\n"
+    f"  changed nets with one pin, which need no wires: {len(pinless)} {pinless}\n"
     f"violations after detailed route: {violations}\n"
 )
 report.close()
