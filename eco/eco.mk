@@ -98,12 +98,18 @@ $(ECO)/6_4_patch_routed.odb: $(ECO)/6_4_patch_grt.odb flow/patch_route.py flow/p
 	  esac; \
 	done; test -f $@
 
-# the patch stage's skew step, its swaps and the reports
+# the patch stage's skew step and its swaps
 $(ECO)/6_4_patch_swaps.tcl: $(ECO)/6_4_patch_routed.odb flow/patch.tcl
 	PATCH_STEP=skew IN_DB=$< PATCH_SWAPS=$@ SDC=$(SDC) REPORTS=$(ECO_REPORTS) \
 	$(OPENROAD) -log $(ECO_LOGS)/6_4_patch_skew.log flow/patch.tcl
 
-$(ECO)/6_4_patch.odb: $(ECO)/6_4_patch_swaps.tcl
+# the slew step: the driver of a pin over its slew limit to its SLVT twin in
+# place; its file holds the skew step's swaps and its own
+$(ECO)/6_4_patch_slew.tcl: $(ECO)/6_4_patch_swaps.tcl eco/slew_step.tcl
+	IN_DB=$(ECO)/6_4_patch_routed.odb PATCH_SWAPS=$< SLEW_SWAPS=$@ SDC=$(SDC) REPORTS=$(ECO_REPORTS) \
+	$(OPENROAD) -log $(ECO_LOGS)/6_4_patch_slew.log eco/slew_step.tcl
+
+$(ECO)/6_4_patch.odb: $(ECO)/6_4_patch_slew.tcl
 	PATCH_STEP=apply IN_DB=$(ECO)/6_4_patch_routed.odb PATCH_SWAPS=$< OUT_DB=$(ECO)/6_4_patch_swapped.odb \
 	REPORTS=$(ECO_REPORTS) $(OPENROAD) -log $(ECO_LOGS)/6_4_patch_apply.log flow/patch.tcl
 	PATCH_STEP=report IN_DB=$(ECO)/6_4_patch_swapped.odb SDC=$(SDC) OUT_DB=$@ REPORTS=$(ECO_REPORTS) \
