@@ -74,6 +74,10 @@ foreach miss $misses {
   }
   set driver [get_cells -of_objects $drivers]
   set driver_name [get_full_name $driver]
+  if {[lsearch -exact -index 0 [lrange $swaps [llength $skew_swaps] end] $driver_name] >= 0} {
+    puts $report "  $pin_name: $slew ps, limit $limit; driver $driver_name already moved to SLVT"
+    continue
+  }
   set master_name [get_property $driver ref_name]
   set twin [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL}]
   if {$twin eq $master_name || [get_lib_cells -quiet */$twin] eq ""} {
