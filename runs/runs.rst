@@ -196,6 +196,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - 1.0: 0 router markers after 7 iterations; 1.2: 19 after route round 1, 12 after round 2
      - not measured
      - 18-lock-order.rst
+   * - 19
+     - release 1.0 rebuilt from an empty build/ (flow of 8d4142d), release 1.2's ECO on it (195 cells added, 0 moved); route step's one-pin net (91a79ea) and a slew step (2657695) added
+     - 1.0: SIGNOFF PASS, 28 checks; 1.2: first sign-off FAIL (frozen, electrical: one scan-in pin at 335.1 ps), then SIGNOFF PASS after the slew step; every own check passes
+     - 1.0: +24.9; 1.2: +12.4 (sign-off)
+     - 0
+     - 1.0: +1.8 at FF, +9.4 at SS; 1.2: +1.4 at FF, +10.3 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 7 iterations; 1.2: route of 435 nets in 4 rounds, 0 router markers, 16 markers of the route step's own check
+     - 1.0: 9,666; 1.2: 9,691
+     - 19-lock-order-layout.rst
 
 Release 1.0
 -----------
@@ -205,4 +215,9 @@ Release 1.0 is the layout of run 14, built and signed off by ``make signoff SIGN
 Release 1.1
 -----------
 
-Release 1.1 is the layout of run 17, built with release 1.0 and signed off with it by ``make signoff SIGNOFF_ARGS=--record`` at commit 26f1ebc in a clean clone with an empty build/, which ended in SIGNOFF PASS for both with every own check passing. signoff.csv holds that run's figures of both releases; 17-from-empty.rst gives them with the run.
+Release 1.1 is the layout of run 17, built with release 1.0 and signed off with it by ``make signoff SIGNOFF_ARGS=--record`` at commit 26f1ebc in a clean clone with an empty build/, which ended in SIGNOFF PASS for both with every own check passing. 17-from-empty.rst gives that run's figures of both releases; signoff.csv holds release 1.1's, and run 19's of releases 1.0 and 1.2.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of run 19: release 1.2's ECO on a release 1.0 built from an empty build/ with the flow of commit 8d4142d, signed off by ``make signoff SIGNOFF_ARGS=--record`` at commit 2657695 on that build, which ended in SIGNOFF PASS for both releases with every own check passing. 19-lock-order-layout.rst gives its figures and the first sign-off that failed.
