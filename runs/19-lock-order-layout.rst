@@ -126,7 +126,7 @@ Every own check of both releases passed in that run (scan shift, four-state, sca
         u_apb_regs.way_off_seen$_DFF_P_/SI: 335.07 ps, limit 320.00; driver hold12484 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
         after: u_apb_regs.way_off_seen$_DFF_P_/SI 316.9 ps
 
-  A BUFx3 or BUFx4 gave 296.6 and 280.4 ps in the same timing session, but each has a larger footprint and would move cells and wires. On a bad input, ``hold12484`` made HB1xp67 by a swaps file of its own, the step failed as meant: ``slew step: 2 pins over their slew limit after the swaps, e.g. {u_apb_regs.way_off_seen$_DFF_P_/SI} 320.00 565.78`` (commit 2657695, after a first try on that input moved the same driver twice).
+  A BUFx3 or BUFx4 in its place gave 296.6 and 280.4 ps in one timing run on the final database, but each has a larger footprint and would move cells and wires. On a bad input, ``hold12484`` made HB1xp67 by a swaps file of its own, the step failed as meant: ``slew step: 2 pins over their slew limit after the swaps, e.g. {u_apb_regs.way_off_seen$_DFF_P_/SI} 320.00 565.78`` (commit 2657695; a first try on that input stopped on the driver that it had already moved, read as one without an SLVT twin).
 
 The second sign-off was ``make signoff SIGNOFF_ARGS=--record`` at commit 2657695 on the same build/, after ``make eco-views`` had run the slew step, the apply and report steps, fill, GDS and views of release 1.2 again; release 1.0's stages were reused. From build/signoff/l1d.log, l1d-1.2.log and own/summary.txt::
 
