@@ -1,15 +1,15 @@
 include flow/settings.mk
 
-# OpenROAD orders some objects by their addresses, so that two builds of one
-# commit differed in object order from the tree stage on, and in their
-# figures after it. With address randomisation off, a stage repeats exactly
-# in one environment; the environment's variables still move the heap, so
-# two checkouts or shells can differ (README, section Repeatability).
-OPENROAD := setarch $(shell uname -m) -R $(OPENROAD)
+# OpenROAD orders some objects by their addresses, which depend on address
+# randomization and on the process environment, so that two builds of one
+# commit differed from the tree stage on. Every OpenROAD run of the flow goes
+# through flow/fixed_env.sh: randomization off, and a fixed environment
+# (README, section Repeatability).
+OPENROAD := flow/fixed_env.sh $(OPENROAD)
 
 SDC := constraints/func.sdc
 RTL := $(wildcard rtl/*.sv)
-SETTINGS := flow/settings.mk flow/settings.tcl
+SETTINGS := flow/settings.mk flow/settings.tcl flow/fixed_env.sh
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
@@ -137,13 +137,13 @@ $(BUILD)/6_3_patch_routed.odb: $(BUILD)/6_3_patch_grt.odb
 	round=1; while true; do \
 	  PATCH_ROUND=$$round PATCH_RELEASE=$(BUILD)/6_3_patch_release.txt IN_DB=$< OUT_DB=$@ REPORTS=$(REPORTS) \
 	  PATCH_NETS=$(BUILD)/6_3_patch_nets.tcl \
-	  openroad -exit -no_init -python flow/patch_route.py > $(LOGS)/6_3_patch_route_$$round.log 2>&1; \
+	  flow/fixed_env.sh openroad -exit -no_init -python flow/patch_route.py > $(LOGS)/6_3_patch_route_$$round.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(patch route|WARNING: detailed|ERROR)' $(LOGS)/6_3_patch_route_$$round.log; \
 	  if [ $$status -eq 0 ]; then \
 	    PATCH_ROUND=$$round PATCH_RELEASE=$(BUILD)/6_3_patch_release.txt IN_DB=$@ REPORTS=$(REPORTS) \
 	    PATCH_NETS=$(BUILD)/6_3_patch_nets.tcl \
-	    openroad -exit -no_init -python flow/patch_check.py > $(LOGS)/6_3_patch_check_$$round.log 2>&1; \
+	    flow/fixed_env.sh openroad -exit -no_init -python flow/patch_check.py > $(LOGS)/6_3_patch_check_$$round.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(patch check|ERROR)' $(LOGS)/6_3_patch_check_$$round.log; \
 	    [ $$status -eq 0 ] || rm -f $@; \

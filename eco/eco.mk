@@ -77,14 +77,14 @@ $(ECO)/6_4_patch_routed.odb: $(ECO)/6_4_patch_grt.odb flow/patch_route.py flow/p
 	round=1; while true; do \
 	  PATCH_ROUND=$$round PATCH_RELEASE=$(ECO)/6_4_patch_release.txt IN_DB=$< OUT_DB=$@ REPORTS=$(ECO_REPORTS) \
 	  PATCH_NETS=$(ECO)/6_4_patch_nets.tcl \
-	  setarch $(shell uname -m) -R openroad -exit -no_init -python flow/patch_route.py \
+	  flow/fixed_env.sh openroad -exit -no_init -python flow/patch_route.py \
 	    > $(ECO_LOGS)/6_4_patch_route_$$round.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^(patch route|WARNING: detailed|ERROR)' $(ECO_LOGS)/6_4_patch_route_$$round.log; \
 	  if [ $$status -eq 0 ]; then \
 	    PATCH_ROUND=$$round PATCH_RELEASE=$(ECO)/6_4_patch_release.txt IN_DB=$@ REPORTS=$(ECO_REPORTS) \
 	    PATCH_NETS=$(ECO)/6_4_patch_nets.tcl \
-	    setarch $(shell uname -m) -R openroad -exit -no_init -python flow/patch_check.py \
+	    flow/fixed_env.sh openroad -exit -no_init -python flow/patch_check.py \
 	      > $(ECO_LOGS)/6_4_patch_check_$$round.log 2>&1; \
 	    status=$$?; \
 	    grep -E '^(patch check|ERROR)' $(ECO_LOGS)/6_4_patch_check_$$round.log; \
