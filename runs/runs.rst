@@ -206,6 +206,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 7 iterations; 1.2: route of 435 nets in 4 rounds, 0 router markers, 16 markers of the route step's own check
      - 1.0: 9,666; 1.2: 9,691
      - 19-lock-order-layout.rst
+   * - 20
+     - release 1.0 and release 1.2's ECO on it (194 cells added, 0 moved) from an empty build/ in one ``make signoff``, every OpenROAD run in a fixed environment (d15193f); a second clone to global route for the repeat check
+     - 1.0: SIGNOFF PASS, 28 checks; 1.2: SIGNOFF PASS, 29 checks; every own check passes; the second clone's databases to global route are the same byte for byte
+     - 1.0: +20.3; 1.2: +12.1 (sign-off)
+     - 0
+     - 1.0: +2.3 at FF, +7.4 at SS; 1.2: +1.5 at FF, +9.2 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 8 iterations; 1.2: route of 431 nets in 4 rounds, 0 router markers, 12 markers of the route step's own check
+     - 1.0: 9,666; 1.2: 9,691
+     - 20-fixed-environment.rst
 
 Release 1.0
 -----------
@@ -215,9 +225,9 @@ Release 1.0 is the layout of run 14, built and signed off by ``make signoff SIGN
 Release 1.1
 -----------
 
-Release 1.1 is the layout of run 17, built with release 1.0 and signed off with it by ``make signoff SIGNOFF_ARGS=--record`` at commit 26f1ebc in a clean clone with an empty build/, which ended in SIGNOFF PASS for both with every own check passing. 17-from-empty.rst gives that run's figures of both releases; signoff.csv holds release 1.1's, and run 19's of releases 1.0 and 1.2.
+Release 1.1 is the layout of run 17, built with release 1.0 and signed off with it by ``make signoff SIGNOFF_ARGS=--record`` at commit 26f1ebc in a clean clone with an empty build/, which ended in SIGNOFF PASS for both with every own check passing. 17-from-empty.rst gives that run's figures of both releases; signoff.csv holds release 1.1's, and run 20's of releases 1.0 and 1.2.
 
 Release 1.2
 -----------
 
-Release 1.2 is the layout of run 19: release 1.2's ECO on a release 1.0 built from an empty build/ with the flow of commit 8d4142d, signed off by ``make signoff SIGNOFF_ARGS=--record`` at commit 2657695 on that build, which ended in SIGNOFF PASS for both releases with every own check passing. 19-lock-order-layout.rst gives its figures and the first sign-off that failed.
+Release 1.2 is the layout of run 20: release 1.0 and release 1.2's ECO on it, built from an empty build/ with every OpenROAD run in a fixed environment and signed off by one ``make signoff SIGNOFF_ARGS=--record`` at commit d15193f, which ended in SIGNOFF PASS for both releases with every own check passing. 20-fixed-environment.rst gives its figures; signoff.csv holds them, with release 1.1's from run 17. Run 19 (19-lock-order-layout.rst) had laid out and signed off the same release on a build made without the fixed environment.

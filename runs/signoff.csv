@@ -10,14 +10,14 @@ l1d,core_area_um2,63817.7
 l1d,die_area_um2,66079
 l1d,excepted_endpoints,128
 l1d,exceptions,18
-l1d,hold_slack_ns,0.001785
+l1d,hold_slack_ns,0.002291
 l1d,max_delays_ns,11.111
 l1d,period_ns,1.111
-l1d,power_mw,98.0606
-l1d,setup_slack_ns,0.024921
+l1d,power_mw,98.0682
+l1d,setup_slack_ns,0.020296
 l1d,synth_cells,48791
 l1d,timed_endpoints,52400
-l1d,wire_length_um,903603
+l1d,wire_length_um,903681
 l1d-1.1,bench_accesses_per_cycle,0.955
 l1d-1.1,bench_cycles,21451
 l1d-1.1,bench_hit_latency_cycles,5
@@ -43,16 +43,16 @@ l1d-1.2,bench_hit_latency_cycles,6
 l1d-1.2,bench_replay_latency_cycles,6
 l1d-1.2,bench_virus_end_ns,34965.4
 l1d-1.2,bench_virus_start_ns,11133.3
-l1d-1.2,cell_area_um2,9690.9
+l1d-1.2,cell_area_um2,9690.83
 l1d-1.2,core_area_um2,63817.7
 l1d-1.2,die_area_um2,66079
 l1d-1.2,excepted_endpoints,168
 l1d-1.2,exceptions,18
-l1d-1.2,hold_slack_ns,0.001441
+l1d-1.2,hold_slack_ns,0.00154
 l1d-1.2,max_delays_ns,11.111
 l1d-1.2,period_ns,1.111
-l1d-1.2,power_mw,98.1021
-l1d-1.2,setup_slack_ns,0.012416
+l1d-1.2,power_mw,98.1096
+l1d-1.2,setup_slack_ns,0.012132
 l1d-1.2,synth_cells,48907
 l1d-1.2,timed_endpoints,52512
-l1d-1.2,wire_length_um,909619
+l1d-1.2,wire_length_um,909692

@@ -6,7 +6,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. One `make signoff SIGNOFF_ARGS=--record` at commit 26f1ebc, in a clean clone with an empty build/, built release 1.0, the ECO on it and the views of both, and ended in **SIGNOFF PASS** for both (28 and 29 checks, the ECO's frozen, equiv and rtl among them) with every own check passing, in 4:22 hours (run 17, runs/17-from-empty.rst). Release 1.1 is **signed off** and declared at commit 26f1ebc.
 
-Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's (run 18, runs/18-lock-order.rst). Run 19 (runs/19-lock-order-layout.rst) built release 1.0 again from an empty build/ with the flow of commit 8d4142d, ran release 1.2's ECO on its routed database, and signed off both: release 1.0 in **SIGNOFF PASS** (28 checks), and release 1.2, after a slew step added to its ECO at commit 2657695, in **SIGNOFF PASS** (29 checks, equiv, frozen and rtl among them), with every own check of both passing. Release 1.2 is **signed off** and declared at commit 2657695.
+Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's (run 18, runs/18-lock-order.rst). Run 20 (runs/20-fixed-environment.rst) built release 1.0 from an empty build/, ran release 1.2's ECO on its routed database and signed off both, in one `make signoff SIGNOFF_ARGS=--record` at commit d15193f with every OpenROAD run in a fixed environment (section Repeatability): release 1.0 in **SIGNOFF PASS** (28 checks), and release 1.2 in **SIGNOFF PASS** (29 checks, equiv, frozen and rtl among them), with every own check of both passing. Release 1.2 is **signed off** and declared at commit d15193f.
 
 The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF in run 14 and +2.5 ps in run 17's rebuild; skew 76.4 and 77.0 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
@@ -72,21 +72,21 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 
 Release 1.2 adds the lock order to release 1.1 in the same form: eco/lock_order.tcl, which eco/way_disable.tcl sources after its own gates (`ECO_MORE`), adds 7 flops and their gates, and a slew step (eco/slew_step.tcl) after the route moves the driver of any pin over its slew limit to its SLVT twin in place. Release 1.1 is built by eco/way_disable.patch and eco/way_disable.tcl alone, in build/l1d-1.1 with signoff/l1d-1.1.toml, by `make signoff` at commit 26f1ebc; the second table below is release 1.1's, from that commit.
 
-Release 1.2, from run 19 (runs/19-lock-order-layout.rst):
+Release 1.2, from run 20 (runs/20-fixed-environment.rst):
 
 | item | result | from |
 |---|---|---|
-| full sign-off of release 1.2 | SIGNOFF PASS, 29 checks (equiv 6 of 6 with 11,476 of 11,476 registers and 441 of 441 outputs, frozen 6 of 6, rtl, drc, routing, lvs, slack 42 of 42, electrical 13 of 13, gatesim 24 of 24 among them); release 1.0 in the same build: SIGNOFF PASS, 28 checks | run 19, `make signoff SIGNOFF_ARGS=--record` at commit 2657695 |
-| own checks of release 1.2 | scan shift (16 chains, 11,472 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 19, scripts/signoff.sh and the same checks after the slew step |
-| setup and hold, routed and extracted, both modes | setup +12.4 ps at SS; hold +1.4 ps at FF and +10.3 ps at SS (release 1.0 of the same build: +24.9, +1.8 and +9.4 ps) | run 19, signoff `slack` |
-| slew | 0 pins over the limit at any corner; worst 316.9 ps at SS against 320 ps, at `u_apb_regs.way_off_seen$_DFF_P_/SI` after the slew step (335.1 ps before it) | run 19, signoff `electrical`, build/l1d-1.2/reports/slew_step.txt |
-| skew | sign-off's clock_skew 69.2 ps; own check 74.6 ps at SS and 63.8 ps at FF against 80; the skew step made no swap | run 19 |
-| SLVT share | 0.90% of 57,525 cells | run 19, `make check-slvt` |
-| power and static drop at the virus workload (estimates) | 98.10 mW; 1.39% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 19, signoff `power` and `ir` |
-| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.385% of lines and 99.074% of branches, mutants 27 of 30 and 20 of 20; the twelve runs are release 1.0's without `hits` and with `way_off_regs` | run 19, signoff |
+| full sign-off of release 1.2 | SIGNOFF PASS, 29 checks (equiv 6 of 6 with 11,476 of 11,476 registers and 441 of 441 outputs, frozen 6 of 6, rtl, drc, routing, lvs, slack 42 of 42, electrical 13 of 13, gatesim 24 of 24 among them); release 1.0 in the same run: SIGNOFF PASS, 28 checks | run 20, `make signoff SIGNOFF_ARGS=--record` at commit d15193f from an empty build/ |
+| own checks of release 1.2 | scan shift (16 chains, 11,472 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 20, scripts/signoff.sh |
+| setup and hold, routed and extracted, both modes | setup +12.1 ps at SS; hold +1.5 ps at FF and +9.2 ps at SS (release 1.0 of the same run: +20.3, +2.3 and +7.4 ps) | run 20, signoff `slack` |
+| slew | 0 pins over the limit at any corner; worst 312.7 ps at SS against 320 ps; `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps after the slew step (324.6 ps before it) | run 20, signoff `electrical`, build/l1d-1.2/reports/slew_step.txt |
+| skew | sign-off's clock_skew 69.1 ps; own check 75.0 ps at SS and 63.1 ps at FF against 80; the skew step measured 75.0 ps against its 75.0 ps target and made no swap | run 20 |
+| SLVT share | 0.90% of 57,524 cells | run 20, `make check-slvt` |
+| power and static drop at the virus workload (estimates) | 98.11 mW; 1.39% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 20, signoff `power` and `ir` |
+| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.385% of lines and 99.074% of branches, mutants 27 of 30 and 20 of 20; the twelve runs are release 1.0's without `hits` and with `way_off_regs` | run 20, signoff |
 | patched bench, every run | 38 of 39 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 18 and `make ci` |
-| cells added, resized, removed, moved | 195 (28 flops), 3 by the repair and 1 by the slew step (`hold12484` to SLVT in place), 0, 0 | build/l1d-1.2/reports/eco.txt and slew_step.txt, run 19 |
-| route | 435 nets: the 303 changed ones and 132 held nets released (109 under or beside new cells, 18 named by markers, 5 that the global router's incremental mode left without wires), in four rounds; the router reported 0 markers after round 4, and the route step's own check 16 on rerouted nets in four places, which sign-off's routing and drc checks do not report | run 19 |
+| cells added, resized, removed, moved | 194 (28 flops), 3 by the repair and 1 by the slew step (`hold12484` to SLVT in place), 0, 0 | build/l1d-1.2/reports/eco.txt and slew_step.txt, run 20 |
+| route | 431 nets: the 302 changed ones and 129 held nets released (111 under or beside new or resized cells, 18 named by markers), in four rounds; the router reported 0 markers after round 4, and the route step's own check 12 on rerouted nets in three places, which sign-off's routing and drc checks do not report | run 20 |
 
 What changed from release 1.1: the request and check flops of the BIST start, the gate that holds `ls_req_ready` low while a request is decided, the refusal answered at once, the `WAY_OFF` write pulse and the staged copy of the pending value. Release 1.0's buffer `place7872` and its driver, which fed the old `bist_start` input, stay in place with no load. No cell of release 1.0 moved or went.
 
@@ -113,20 +113,22 @@ What changed from release 1.0: the register `WAY_OFF` and its crossings, the val
 
 ## Repeatability
 
-Two builds of the same scripts do not come out the same. Run 15 built release 1.0 again from an empty build/, at commit 63657af, whose flow is run 14's. Its netlist, floorplan, grid and placement databases are byte for byte run 14's, and its tree database is not. Four runs of the tree stage on run 14's placement showed why: the two default runs wrote databases that differ from each other and from run 14's in object order alone (the same cells, places, nets and pins), and the two runs with address randomization off (`setarch -R`) wrote identical databases. OpenROAD orders some objects by their addresses. The Makefile now runs OpenROAD with address randomization off. That makes the tree stage repeat in one checkout, but not across checkouts: run 17 and a second clone of the same commit, both from an empty build/, wrote the same netlist, floorplan, grid and placement databases and different tree databases, whose DEF is the same line for line (internal object numbers alone differ). Three more runs of the tree stage on that placement found the cause in the process environment: the same command gave another database with one more variable of 200 characters, and another again when run outside make; run with a fixed environment (`env -i` with PATH, FLOW_HOME and the stage's four variables), it wrote byte-identical databases in two checkouts whose paths differ in length. The environment sets where the heap's objects land, and with it the order. The global route that follows is the same in all three builds, run 15's included (DEF and route guides the same line for line), and the detailed route is not: its first iteration left 21,468 markers in run 15 and 21,566 in run 17. Whether the detailed router follows the internal object order or its own threads was not tested (one more route of the same database takes 1:40 hours). The Makefile does not yet run OpenROAD in a fixed environment: run 17, the from-empty sign-off of both releases, is of the recipe without it. Release 1.0's figures in four builds are:
+OpenROAD orders some objects by their addresses, and where its objects land depends on address randomization and on the process environment: with randomization on, two runs of the tree stage on one placement wrote databases that differ in object order, and with it off, the database still changed with one more environment variable or outside make. Every OpenROAD run of the flow therefore goes through flow/fixed_env.sh, which turns randomization off (`setarch -R`) and passes on only a fixed PATH, FLOW_HOME and the stage's own variables. The script is an input of every stage. Yosys's synthesis wrote the same netlist in every pair of builds compared (runs 14 and 15, run 17 and a second clone of its commit, run 20 and its second clone below).
 
-| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | run 17 (26f1ebc) | run 19 (8d4142d) | spread |
-|---|---|---|---|---|---|
-| setup at SS | +24.6 ps | +27.3 ps | +25.3 ps | +24.9 ps | 2.7 ps |
-| hold at FF | +3.3 ps | +3.0 ps | +2.5 ps | +1.8 ps | 1.5 ps |
-| hold at SS | +9.3 ps | +7.4 ps | +7.8 ps | +9.4 ps | 2.0 ps |
-| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 71.9 ps | 71.6 ps | 1.4 ps |
-| skew (own check, SS) | 76.4 ps | 75.5 ps | 77.0 ps | 76.7 ps | 1.5 ps |
-| wire | 903,565 um | 903,628 um | 903,688 um | 903,603 um | 123 um |
-| static drop on VSS (estimate) | 1.42% | 1.415% | 1.415% | 1.415% | 0.005 points |
-| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | 7 iterations, 1:39 h | 7 iterations, 1:47 h | |
+In run 20, a second clone of commit d15193f, at a path 42 characters longer than the first and from a shell with one more variable of 150 characters, built from an empty build/ to global route (`make grt`). Its netlist and its floorplan, grid, global and detailed placement, tree and global-route databases are byte for byte those of run 20's own build (`cmp`), and so are its global-route reports, but for the step times. The detailed route and the stages after it were not built twice: one route takes about 1:40 hours and up to 38 GB, so two cannot run side by side on this machine. Runs 18 and 19 routed one database each, in one checkout, with the same marker counts after each iteration; whether the route repeats in another checkout or on another machine was not tested. Runs 14 to 19 ran without the fixed environment. Release 1.0's figures in five builds are:
 
-`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. Run 17's recording run wrote runs/signoff.csv with its figures of releases 1.0 and 1.1, and run 19's recording runs rewrote the rows of release 1.0 and added those of release 1.2; a later run's record check compares with them. Run 19's detailed route left the same marker counts after each iteration as run 18's route of the same flow (21,488, 2,825, 1,421), and its ECO stage made the same 24 swaps. The targets table quotes run 17 where it says so and run 14 elsewhere; the table above shows how far builds of the same scripts differ, which matters most for hold at FF (+1.8 to +3.3 ps) and for skew (75.5 to 77.0 ps against 80).
+| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | run 17 (26f1ebc) | run 19 (8d4142d) | run 20 (d15193f) | spread |
+|---|---|---|---|---|---|---|
+| setup at SS | +24.6 ps | +27.3 ps | +25.3 ps | +24.9 ps | +20.3 ps | 7.0 ps |
+| hold at FF | +3.3 ps | +3.0 ps | +2.5 ps | +1.8 ps | +2.3 ps | 1.5 ps |
+| hold at SS | +9.3 ps | +7.4 ps | +7.8 ps | +9.4 ps | +7.4 ps | 2.0 ps |
+| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 71.9 ps | 71.6 ps | 71.7 ps | 1.4 ps |
+| skew (own check, SS) | 76.4 ps | 75.5 ps | 77.0 ps | 76.7 ps | 76.8 ps | 1.5 ps |
+| wire | 903,565 um | 903,628 um | 903,688 um | 903,603 um | 903,681 um | 123 um |
+| static drop on VSS (estimate) | 1.42% | 1.415% | 1.415% | 1.415% | 1.415% | 0.005 points |
+| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | 7 iterations, 1:39 h | 7 iterations, 1:47 h | 8 iterations, 1:40 h | |
+
+`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. Run 17's recording run wrote runs/signoff.csv with its figures of releases 1.0 and 1.1, and run 20's recording run rewrote the rows of releases 1.0 and 1.2; a later run's record check compares with them. The targets table quotes run 17 where it says so and run 14 elsewhere; the table above shows how far builds of the same scripts differed, which matters most for setup at SS (+20.3 to +27.3 ps), hold at FF (+1.8 to +3.3 ps) and skew (75.5 to 77.0 ps against 80).
 
 ## Building and testing
 
@@ -158,13 +160,13 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Release 1.2's last route round stopped at first on a net with one pin (`net7872`, the output of release 1.0's buffer `place7872`, whose load the patch moved to a new gate). Commit 91a79ea lets the route step and its check pass such a net, and that round was then run again by hand with make's inputs and the release list of rounds 1 to 3; the later steps ran under make. A make from an empty build/ runs all four rounds itself, which run 19 did not do in one go.
+- Release 1.2's skew step moves the leaf buffers behind clk sinks later than the earliest plus 75.0 ps to SLVT, and in run 20 the skew at that step was 75.0 ps, so it made no swap. On the same routed database, the step with a target of 73 ps swapped eight leaf buffers of the fill-line clocks (74 ps: six; 72 ps: eleven), all of them fill-line leaf buffers, with the worst setup and hold unchanged (runs/20-fixed-environment.rst). A build whose layout reads a fraction of a picosecond later there swaps such buffers, and the frozen check of signoff/l1d-1.2.toml, which does not list them, then fails on its clock_tree item. Builds in the fixed environment repeat to global route in two checkouts; a second detailed route and ECO in another checkout or on another machine were not run.
 - `place7872` and its driver `_74414_` stay in release 1.2 with no load, since the patch removes none of release 1.0's cells; they cost area and leakage and do nothing.
-- The slew step leaves `u_apb_regs.way_off_seen$_DFF_P_/SI` at 316.9 ps against 320 ps at SS. The new flop joined scan chain 11 151.7 um from its predecessor (eco/way_disable.tcl joins a chain that is shortest at that point, not the nearest), and the ECO's repair does not see the routed wire. A shorter scan hookup would need the ECO to run again.
-- In run 19, release 1.2's route step ended with 16 markers of its own check in four places (end-of-line and spacing on M2 to M5, on `clknet_2_0_0_u_pipe.g_park\[5\].entry_clk`, `net10603`, `net12484` and `net8568`), where the router reported none after its last round, and sign-off's routing check counts 0 rule violations and its drc check passes. As for release 1.1's five, which one is right was not settled (runs/19-lock-order-layout.rst).
+- The slew step leaves `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps against 320 ps at SS in run 20 (324.6 ps before it; run 19: 316.9 ps after it). The new flop joined scan chain 11 151.7 um from its predecessor (eco/way_disable.tcl joins a chain that is shortest at that point, not the nearest), and the ECO's repair does not see the routed wire. A shorter scan hookup would need the ECO to run again.
+- In run 20, release 1.2's route step ended with 12 markers of its own check in three places (end-of-line and spacing on M2 and M4, on `clknet_2_0_0_u_pipe.g_park\[5\].entry_clk`, `net10378` and `net8568`; run 19: 16 in four places), where the router reported none after its last round, and sign-off's routing check counts 0 rule violations and its drc check passes. As for release 1.1's five, which one is right was not settled (runs/20-fixed-environment.rst).
 - Release 1.2's patched copy passes signoff's design, bench, coverage and mutant checks with its twelve runs (99.385% of lines, 99.074% of branches, mutants 27 of 30 and 20 of 20) and `make eco-bench` (38 of 39 runs, `way_off_reset_order` the listed miss), in run 18. Its bench check reads a hit latency of 6 cycles, because `hits` left the twelve runs and `replay` measures the hits held behind a replay.
 - In the four lock-order runs, `apb_pslverr` was 0 at every timing tried, on both RTLs, because the `pclk` copy of `LOCKED` always lagged there. The checks of a refused write in those runs have therefore not run; `way_off_refused` and `reset_core` cover refusal while `LOCKED` reads 1.
-- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14, +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps) and +1.8 ps after 24 swaps in run 19 (release 1.2: +1.4 ps, on a scan path into a new flop), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14 and 77.0 ps in run 17, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
+- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14, +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), +1.8 ps after 24 swaps in run 19 and +2.3 ps after 23 swaps in run 20 (release 1.2 of that run: +1.5 ps, on a scan path into a new flop), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14, 77.0 ps in run 17 and 76.8 ps in run 20, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
 - The macro hookup misses its 20 ps lead by up to 42 ps (`u_tag3` 22.3 ps after its drivers), because no tree net of the wanted arrival lies within 100 um of some macros.
 - The global-route setting that keeps M2 and M3 spare halved the detailed route (1:29 against 3:15 hours) on this one route, and cost setup at global route (+4.6 ps against +11.5 ps), which the ECO stage made up with 14 SLVT swaps.
 - The tree stage's move of a trunk flop to a nearby leaf net found no leaf net near enough in time on run 14's placement, so the four trunk flops were given buffers and that branch has not run.
@@ -172,9 +174,9 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.4 mW) leaves out 4.61 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
-- Release 1.1's route reroutes held nets besides the 223 changed ones (80 in run 16, 85 in run 17), and release 1.2's 132 besides its 303 (run 19), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- Release 1.1's route reroutes held nets besides the 223 changed ones (80 in run 16, 85 in run 17), and release 1.2's 129 besides its 302 (run 20), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
 - In run 17, release 1.1's route step ended with 5 markers of its own check (`drt::check_drc` around the rerouted nets) in one place on M2: a corner spacing between two rerouted nets and four end-of-line and spacing markers of one new net, `eco_net_89`. The router reported none after rounds 3 and 4, and sign-off's routing check counts 0 rule violations and its drc check passes; which one is right was not settled (runs/17-from-empty.rst, section Release 1.1's ECO).
-- OpenROAD's output depends on its process environment (section Repeatability), and the Makefile does not yet run it in a fixed one; the detailed route was not run twice on one database, so whether it repeats at a pinned thread count is not known.
+- The detailed route was not run twice on one database in two checkouts, so whether it repeats outside one checkout at its pinned thread count is not known (section Repeatability).
 - In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
 - With way 2 off, the patched bench's virus run prints 0.147 accesses per cycle against 0.955 with every way on. The virus's working set is the whole cache, four lines in every set, so three ways cannot hold it: its log (run 15) counts 10,080 refills in 20,480 accesses, against none with every way on. The figure is information only and has no limit.
 - signoff/pending lists no item of release 1.0.
