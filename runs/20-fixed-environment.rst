@@ -35,7 +35,7 @@ From the checkpoints' times in build/ (2026-12-26 and 27; one make from 20:39, C
    * - release 1.2: check of round 4, skew step, slew step, apply and report steps
      - 00:49, 00:50, 00:52, 00:55
    * - release 1.2: fill and GDS, views; the own checks and both sign-offs
-     - 00:56 to 01:02; 01:02 to 01:53
+     - 00:56 to 01:02; 01:02 to 01:53; ``make handoff`` and ``make eco-handoff`` to 02:03, when make ended with status 0
 
 Repeat check
 ------------
@@ -123,7 +123,7 @@ Sign-off
     l1d-1.2: SIGNOFF PASS l1d-1.2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     own checks: 0 failed, 0 open; signoff exit 0
 
-frozen's items for release 1.2 read ``placement 0 changes``, ``clock_tree 0 changes`` (the 28 new flops are listed), ``pins``, ``pin_order`` and ``outline 0 changes``, and ``0 frozen.except names that match no change``. equiv proved 11,476 of 11,476 registers, their clocks and resets, 441 of 441 outputs and 2,308 of 2,308 macro inputs of release 1.2's layout equal to the synthesis of the patched RTL. The scan chain check of release 1.2 reads ``16 chains, clk lengths 758 to 759, pclk 100, 0 problems``, and its scan shift simulation ``SCAN PASS 16 chains`` (11,472 scan flops traced); release 1.0's, 757 to 758 and 87, and 11,444 flops.
+frozen's items for release 1.2 read ``placement 0 changes``, ``clock_tree 0 changes`` (the 28 new flops are listed), ``pins``, ``pin_order`` and ``outline 0 changes``, and ``0 frozen.except names that match no change``. equiv proved 11,476 of 11,476 registers, their clocks and resets, 441 of 441 outputs and 2,308 of 2,308 macro inputs of release 1.2's layout equal to the synthesis of the patched RTL. The scan chain check of release 1.2 reads ``16 chains, clk lengths 758 to 759, pclk 100, 0 problems``, and its scan shift simulation ``SCAN PASS 16 chains`` (11,472 scan flops traced); release 1.0's, 757 to 758 and 87, and 11,444 flops. ``make eco-handoff`` drew release 1.2's IR maps from this run's tables (``ir_map: VDD ... worst drop 9.75 mV (1.39%)``, ``VSS ... 9.91 mV (1.42%)``) and the picture at the end of this record (``mark_cells: 194 added cells marked, 28 of them flops``).
 
 Figures
 -------
