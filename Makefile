@@ -1,10 +1,11 @@
 include flow/settings.mk
 
 # OpenROAD orders some objects by their addresses, which depend on address
-# randomization and on the process environment, so that two builds of one
-# commit differed from the tree stage on. Every OpenROAD run of the flow goes
-# through flow/fixed_env.sh: randomization off, and a fixed environment
-# (README, section Repeatability).
+# randomization, on the process environment and on the length of the paths
+# that a run holds, the checkout's among them. Every OpenROAD run of the flow
+# goes through flow/fixed_env.sh: randomization off, a fixed environment, and
+# the checkout and build/ seen at one fixed path (README, section
+# Repeatability).
 OPENROAD := flow/fixed_env.sh $(OPENROAD)
 
 SDC := constraints/func.sdc

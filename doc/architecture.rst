@@ -570,7 +570,7 @@ Release 1.2: lock order
 Delivery as an ECO
 ------------------
 
-Releases 1.1 and 1.2 are delivered as a functional ECO on the routed database of release 1.0. The RTL in ``rtl/`` and the flow up to the threshold-swap stage stay as they are, so make still builds release 1.0. The RTL and testbench changes of release 1.2 are the patches ``eco/way_disable.patch`` and ``eco/lock_order.patch``, which make applies in that order to a copy. The ECO itself is a script on that database, with a sign-off configuration of its own that includes the same limits and adds a ``[frozen]`` table. Every cell of release 1.0 stays in place and the clock tree is kept. The netlist patch adds only the gates that the change needs and is proved by equivalence. New cells go into the gaps, and a removed cell is listed among the frozen exceptions with its reason. Each new flop hangs on a branch added to a leaf net of its clock whose sinks are not the latest, with the net's old wires kept, and joins one of the scan chains that are shortest at that point, so the chains stay within one flop of each other. Only the changed nets are routed again. After the route, the driver of a pin over its slew limit moves to its SLVT twin in place, which changes no wire. The ECO's configuration names a design file for the patched copy of the RTL and testbench, so that the rtl, bench and gatesim checks judge the new design. Its own targets are that no cell of release 1.0 moves and that slack, skew, SLVT share and IR drop stay within the limits of release 1.0.
+Releases 1.1 and 1.2 are delivered as a functional ECO on the routed database of release 1.0. The RTL in ``rtl/`` and the flow up to the threshold-swap stage stay as they are, so make still builds release 1.0. The RTL and testbench changes of release 1.2 are the patches ``eco/way_disable.patch`` and ``eco/lock_order.patch``, which make applies in that order to a copy. The ECO itself is a script on that database, with a sign-off configuration of its own that includes the same limits and adds a ``[frozen]`` table. Every cell of release 1.0 stays in place and the clock tree is kept. The netlist patch adds only the gates that the change needs and is proved by equivalence. New cells go into the gaps, and a removed cell is listed among the frozen exceptions with its reason. Each new flop hangs on a branch added to a leaf net of its clock whose sinks are not the latest, with the net's old wires kept, and joins one of the scan chains that are shortest at that point, so the chains stay within one flop of each other. Only the changed nets are routed again. After the route, every leaf buffer of the fill-line clocks, whose flops are the latest sinks of ``clk``, moves to its SLVT twin in place, in every build, and the driver of a pin over its slew limit moves to its SLVT twin in place; neither changes a wire. The ECO's configuration names a design file for the patched copy of the RTL and testbench, so that the rtl, bench and gatesim checks judge the new design. Its own targets are that no cell of release 1.0 moves and that slack, skew, SLVT share and IR drop stay within the limits of release 1.0.
 
 Targets
 -------

@@ -320,15 +320,29 @@ write_step_times $reports_dir/6_3_patch_repair_times.txt
 
 # the route step is flow/patch_route.py, run by openroad -python
 
-# Leaf buffers behind rerouted tree nets. The route may lengthen the delay of
+# Leaf buffers of the fill-line clocks. The route may lengthen the delay of
 # an upper tree net that it reroutes: in run 13, clknet_5_13__leaf_clk_regs,
 # rerouted for the buffer at s3_half/CLK, put the three beat_count flops
 # behind clkbuf_leaf_343_clk_regs 12.4 ps later, and the skew at SS rose
-# from 72.5 to 85.4 ps. Here the buffer that drives a clk sink later than the
-# earliest one plus skew_target goes to its SLVT twin, which has the same
-# footprint and needs no new wire; the swaps go to a fresh copy (apply step).
+# from 72.5 to 85.4 ps. The latest clk sinks of the routed layout are the
+# line buffers' fill-line flops, behind the leaf buffers of their gated
+# clocks (u_line_buffers.g_fill[*].fill_clk).
+#
+# The step swaps a fixed set: every such leaf buffer goes to its SLVT twin,
+# which has the same footprint and needs no new wire, in every build, and
+# nothing else. The set is named by the design, not by a measure, so that
+# the swaps, and the exception that signoff/l1d-1.2.toml lists for them
+# under [frozen], are the same in every build. A step that swapped the
+# drivers of the sinks later than the earliest one plus a target would
+# decide at that target: a build at 75.0 ps against a 75.0 ps target swapped
+# none, another a fraction of a picosecond later swapped eight.
+# The step fails, and writes no swaps, if it finds no such buffer, if the
+# skew at SS after the swaps is above skew_target, or if the swaps take a
+# slack below zero that was not below it before. The swaps go to a fresh
+# copy (apply step).
 if {$patch_step eq "skew"} {
 set skew_target 75.0
+set fill_buffers {clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk}
 set ::clock_tree_built 1
 read_libraries
 read_db $in_db
@@ -356,50 +370,61 @@ proc clk_arrivals {} {
 proc spread {rows} {
   return [format %.1f [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]]
 }
+proc latest_sinks {rows count} {
+  return [lmap row [lrange $rows end-[expr {$count - 1}] end] {
+    list [get_full_name [lindex $row 1]] [format %.1f [lindex $row 0]]
+  }]
+}
 
 set channel [open $reports_dir/6_3_patch.txt a]
 set rows [clk_arrivals]
 set slacks_before [worst_slacks]
 puts $channel "skew step: clk sinks [llength $rows], earliest [format %.1f [lindex $rows 0 0]] ps, latest\
-  [format %.1f [lindex $rows end 0]] ps, skew [spread $rows] ps at SS, target $skew_target ps"
+  [format %.1f [lindex $rows end 0]] ps, skew [spread $rows] ps at SS"
+puts $channel "skew step: latest sinks before the swaps: [latest_sinks $rows 5]"
 set swaps {}
-for {set round 1} {$round <= 3} {incr round} {
-  set earliest [lindex $rows 0 0]
-  set drivers [dict create]
-  foreach row $rows {
-    lassign $row arrival pin
-    if {$arrival <= $earliest + $skew_target} {
-      continue
-    }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    set twin [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
-    if {[regexp {^BUF} $master] && $twin ne $master && [get_lib_cells -quiet */$twin] ne ""} {
-      dict set drivers [get_full_name $inst] [list $master $twin]
-    }
+set names {}
+foreach cell [get_cells clkbuf_leaf_*] {
+  if {[string match $fill_buffers [get_full_name $cell]]} {
+    lappend names [get_full_name $cell]
   }
-  if {[dict size $drivers] == 0} {
-    break
-  }
-  dict for {name masters} $drivers {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */[lindex $masters 1]] 0]
-    lappend swaps [list $name [lindex $masters 1]]
-    puts $channel "  round $round: $name [lindex $masters 0] -> [lindex $masters 1]"
-  }
-  set rows [clk_arrivals]
 }
+foreach inst [lsort $names] {
+  set master [get_property [get_cells $inst] ref_name]
+  set twin [regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL]
+  if {![regexp {^BUF} $master] || $twin eq $master || [get_lib_cells -quiet */$twin] eq ""} {
+    close $channel
+    error "skew step: $inst is a $master, which has no SLVT twin"
+  }
+  replace_cell [get_cells $inst] [lindex [get_lib_cells */$twin] 0]
+  lappend swaps [list $inst $twin]
+  puts $channel "  $inst $master -> $twin"
+}
+set rows [clk_arrivals]
 set slacks_after [worst_slacks]
+set skew [spread $rows]
 puts $channel "skew step: after [llength $swaps] swaps, latest [format %.1f [lindex $rows end 0]] ps,\
-  skew [spread $rows] ps at SS; slack before $slacks_before, after $slacks_after"
-# a swap that costs slack below zero is not taken
+  skew $skew ps at SS against its $skew_target ps target; slack before $slacks_before, after $slacks_after"
+puts $channel "skew step: latest sinks after the swaps: [latest_sinks $rows 5]"
+set faults {}
+if {[llength $swaps] == 0} {
+  lappend faults "no leaf buffer matches $fill_buffers"
+}
+if {$skew > $skew_target} {
+  lappend faults "the skew at SS is $skew ps after the swaps, above the $skew_target ps target"
+}
 foreach {corner setup hold} $slacks_after {- setup_before hold_before} $slacks_before {
   if {($setup < 0 && $setup < $setup_before) || ($hold < 0 && $hold < $hold_before)} {
-    puts $channel "skew step: the swaps cost slack at $corner, none is taken"
-    set swaps {}
+    lappend faults "the swaps take the slack at $corner to setup $setup ps, hold $hold ps"
   }
 }
+foreach fault $faults {
+  puts $channel "skew step: $fault"
+}
 close $channel
+if {$faults ne ""} {
+  error "skew step: [join $faults {; }]"
+}
 set channel [open $::env(PATCH_SWAPS) w]
 puts $channel "# written by flow/patch.tcl (skew step)"
 puts $channel [list set swaps $swaps]

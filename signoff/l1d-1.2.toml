@@ -18,8 +18,8 @@ eco_odb = "build/l1d-1.2/7_final.odb"
 [frozen]
 start = "build/l1d/6_2_eco.odb"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*", "u_apb_regs.way_off_seen*", "u_apb_regs.way_off_staged*", "u_apb_regs.run_check*"]
-reason = "the way-disable and lock-order registers are new flops, hung on existing leaf nets of clk and pclk. The patch stage's skew step swapped no leaf buffer in run 20 (skew 75.0 ps at SS against its 75.0 ps target, OpenROAD in the flow's fixed environment); a build whose skew step swaps leaf buffers of the fill-line clocks to their SLVT twins fails clock_tree here until they are listed again"
+except = ["u_apb_regs.way_off_pending*", "u_apb_regs.u_way_off_request_sync*", "u_apb_regs.u_apb_reset_released_sync*", "u_apb_regs.apb_reset_released*", "u_apb_regs.u_way_off_read_sync*", "u_apb_regs.way_off_seen*", "u_apb_regs.way_off_staged*", "u_apb_regs.run_check*", "clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk"]
+reason = "the way-disable and lock-order registers are new flops, hung on existing leaf nets of clk and pclk. The patch stage's skew step moves every leaf buffer of the fill-line clocks (clkbuf_leaf_*_u_line_buffers.g_fill*.fill_clk) to its SLVT twin in place, in every build, and no other tree cell"
 
 # scan ports in functional mode: the specification budgets them only in shift,
 # so they are held to the load-store unit's budget on the core clock
