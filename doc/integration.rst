@@ -3,7 +3,7 @@ Integration
 
 The cache is delivered as one hard block, ``l1d``, hardened flat in ASAP7 with its 12 SRAM macros inside. The die is 287.4 x 229.92 um (66,079 um2), an outline fixed at RTL freeze from the routed standard-cell area (see Architecture, section Floorplan). The load-store unit and the TLB connect on the west edge, the L2 on the east edge, and APB and scan on the south edge. Signals use M1 to M7, and M8 and M9 carry the block's power grid. The chip supplies power through bumps placed directly over the block.
 
-Release 1.0 (run 14) and release 1.1 are signed off, and one ``make signoff`` from an empty build/ built and signed off both (run 17); the README gives their figures and commits, and ``signoff/pending`` lists no open item of either. Both have the fault in the order of a BIST start and the first access that release 1.2 mends (Interface, section Registers). Release 1.2 was laid out as an ECO on a rebuilt release 1.0 and is signed off (run 20).
+Release 1.0 (run 14) and release 1.1 are signed off, and one ``make signoff`` from an empty build/ built and signed off both (run 17); the README gives their figures and commits, and ``signoff/pending`` lists no open item of either. Both have the fault in the order of a BIST start and the first access that release 1.2 mends (Interface, section Registers). Release 1.2 was laid out as an ECO on a rebuilt release 1.0 and is signed off (run 21).
 
 Placement and supply
 --------------------

@@ -216,6 +216,16 @@ Every run of the flow that decided something, newest last. The RTL is frozen at 
      - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 8 iterations; 1.2: route of 431 nets in 4 rounds, 0 router markers, 12 markers of the route step's own check
      - 1.0: 9,666; 1.2: 9,691
      - 20-fixed-environment.rst
+   * - 21
+     - release 1.0 and release 1.2's ECO on it from an empty build/ in one ``make signoff``, in a clean clone at a path of 39 characters, every OpenROAD run at a fixed path (f0b60be); release 1.2's skew step swaps all 177 leaf buffers of the fill-line clocks; a second clone to global route at 10 characters
+     - 1.0: SIGNOFF PASS, 28 checks; 1.2: SIGNOFF PASS, 29 checks; every own check passes; release 1.0's databases, and release 1.2's to its route, are run 20's byte for byte
+     - 1.0: +20.3; 1.2: +12.1 (sign-off)
+     - 0
+     - 1.0: +2.3 at FF, +7.4 at SS; 1.2: +1.5 at FF, +9.9 at SS (sign-off)
+     - 0
+     - sign-off's drc, routing and LVS pass for both; 1.0: 0 router markers after 8 iterations; 1.2: route of 431 nets in 4 rounds, 0 router markers, 12 markers of the route step's own check
+     - 1.0: 9,666; 1.2: 9,691
+     - 21-fixed-path.rst
 
 Release 1.0
 -----------
@@ -230,4 +240,4 @@ Release 1.1 is the layout of run 17, built with release 1.0 and signed off with 
 Release 1.2
 -----------
 
-Release 1.2 is the layout of run 20: release 1.0 and release 1.2's ECO on it, built from an empty build/ with every OpenROAD run in a fixed environment and signed off by one ``make signoff SIGNOFF_ARGS=--record`` at commit d15193f, which ended in SIGNOFF PASS for both releases with every own check passing. 20-fixed-environment.rst gives its figures; signoff.csv holds them, with release 1.1's from run 17. Run 19 (19-lock-order-layout.rst) had laid out and signed off the same release on a build made without the fixed environment.
+Release 1.2 is the layout of run 21: release 1.0 and release 1.2's ECO on it, built from an empty build/ in a clean clone, with every OpenROAD run in a fixed environment and at a fixed path, and signed off by one ``make signoff SIGNOFF_ARGS=--record`` at commit f0b60be, which ended in SIGNOFF PASS for both releases with every own check passing. 21-fixed-path.rst gives its figures; signoff.csv holds them, with release 1.1's from run 17. Runs 19 and 20 (19-lock-order-layout.rst, 20-fixed-environment.rst) had laid out and signed off the same release with a skew step that swapped only the drivers of sinks later than a target, and none in those builds.

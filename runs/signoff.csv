@@ -51,7 +51,7 @@ l1d-1.2,exceptions,18
 l1d-1.2,hold_slack_ns,0.00154
 l1d-1.2,max_delays_ns,11.111
 l1d-1.2,period_ns,1.111
-l1d-1.2,power_mw,98.1096
+l1d-1.2,power_mw,98.1192
 l1d-1.2,setup_slack_ns,0.012132
 l1d-1.2,synth_cells,48907
 l1d-1.2,timed_endpoints,52512

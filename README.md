@@ -6,7 +6,7 @@ Newhaven-L1D is the 64 KB, four-way, physically indexed and tagged L1 data cache
 
 Release 1.0 is **signed off** and declared at commit c8e79d0. Release 1.1 adds way disable for yield repair (register `WAY_OFF`), built as a functional ECO on release 1.0's routed database. One `make signoff SIGNOFF_ARGS=--record` at commit 26f1ebc, in a clean clone with an empty build/, built release 1.0, the ECO on it and the views of both, and ended in **SIGNOFF PASS** for both (28 and 29 checks, the ECO's frozen, equiv and rtl among them) with every own check passing, in 4:22 hours (run 17, runs/17-from-empty.rst). Release 1.1 is **signed off** and declared at commit 26f1ebc.
 
-Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's (run 18, runs/18-lock-order.rst). Run 20 (runs/20-fixed-environment.rst) built release 1.0 from an empty build/, ran release 1.2's ECO on its routed database and signed off both, in one `make signoff SIGNOFF_ARGS=--record` at commit d15193f with every OpenROAD run in a fixed environment (section Repeatability): release 1.0 in **SIGNOFF PASS** (28 checks), and release 1.2 in **SIGNOFF PASS** (29 checks, equiv, frozen and rtl among them), with every own check of both passing. Release 1.2 is **signed off** and declared at commit d15193f.
+Releases 1.0 and 1.1 have a fault in the order of a BIST start and the first access. `LOCKED` reaches `pclk` through a synchronizer, so for one `clk` cycle and up to three `pclk` cycles after the first accepted access a write of `START` is still accepted, and BIST then runs over that access and loses the stores that it has answered. Release 1.1 also takes a `WAY_OFF` value written in that window, or just after `rst_n` is asserted, at the next sweep. Release 1.2 mends both: the core domain decides such a write again against its own state (Interface chapter, section Registers). Its RTL and bench patch (eco/lock_order.patch) and its netlist patch (eco/lock_order.tcl) are in the tree, and the four bench runs that show the fault fail on release 1.1's RTL and pass on release 1.2's (run 18, runs/18-lock-order.rst). Run 21 (runs/21-fixed-path.rst) built release 1.0 from an empty build/ in a clean clone at a path of 39 characters, ran release 1.2's ECO on its routed database and signed off both, in one `make signoff SIGNOFF_ARGS=--record` at commit f0b60be with every OpenROAD run in a fixed environment and at a fixed path (section Repeatability): release 1.0 in **SIGNOFF PASS** (28 checks), and release 1.2 in **SIGNOFF PASS** (29 checks, equiv, frozen and rtl among them), with every own check of both passing. Release 1.2 is **signed off** and declared at commit f0b60be.
 
 The block is **signed off** as release 1.0. One `make signoff SIGNOFF_ARGS=--record` at that commit, in a clean clone with an empty build/, built the frozen RTL on the frozen outline of 287.4 x 229.92 um through detailed route, the threshold-swap ECO stage, fill, GDS and views, and ended in **SIGNOFF PASS** with every own check passing, in 2:37 hours (run 14, runs/14-rebuild.rst). Its detailed route converged to no marker in eight iterations in 1:29 hours on 12 threads. What stays open is listed under What is open below: the margins are small (hold +3.3 ps at FF in run 14 and +2.5 ps in run 17's rebuild; skew 76.4 and 77.0 ps against 80), and every timing, power and IR figure rests on the macros' typical-only model and stated power.
 
@@ -72,21 +72,21 @@ Release 1.1 adds way disable. Software turns off the ways that hold a macro that
 
 Release 1.2 adds the lock order to release 1.1 in the same form: eco/lock_order.tcl, which eco/way_disable.tcl sources after its own gates (`ECO_MORE`), adds 7 flops and their gates, and a slew step (eco/slew_step.tcl) after the route moves the driver of any pin over its slew limit to its SLVT twin in place. Release 1.1 is built by eco/way_disable.patch and eco/way_disable.tcl alone, in build/l1d-1.1 with signoff/l1d-1.1.toml, by `make signoff` at commit 26f1ebc; the second table below is release 1.1's, from that commit.
 
-Release 1.2, from run 20 (runs/20-fixed-environment.rst):
+Release 1.2, from run 21 (runs/21-fixed-path.rst):
 
 | item | result | from |
 |---|---|---|
-| full sign-off of release 1.2 | SIGNOFF PASS, 29 checks (equiv 6 of 6 with 11,476 of 11,476 registers and 441 of 441 outputs, frozen 6 of 6, rtl, drc, routing, lvs, slack 42 of 42, electrical 13 of 13, gatesim 24 of 24 among them); release 1.0 in the same run: SIGNOFF PASS, 28 checks | run 20, `make signoff SIGNOFF_ARGS=--record` at commit d15193f from an empty build/ |
-| own checks of release 1.2 | scan shift (16 chains, 11,472 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 20, scripts/signoff.sh |
-| setup and hold, routed and extracted, both modes | setup +12.1 ps at SS; hold +1.5 ps at FF and +9.2 ps at SS (release 1.0 of the same run: +20.3, +2.3 and +7.4 ps) | run 20, signoff `slack` |
-| slew | 0 pins over the limit at any corner; worst 312.7 ps at SS against 320 ps; `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps after the slew step (324.6 ps before it) | run 20, signoff `electrical`, build/l1d-1.2/reports/slew_step.txt |
-| skew | sign-off's clock_skew 69.1 ps; own check 75.0 ps at SS and 63.1 ps at FF against 80; the skew step measured 75.0 ps against its 75.0 ps target and made no swap | run 20 |
-| SLVT share | 0.90% of 57,524 cells | run 20, `make check-slvt` |
-| power and static drop at the virus workload (estimates) | 98.11 mW; 1.39% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 20, signoff `power` and `ir` |
-| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.385% of lines and 99.074% of branches, mutants 27 of 30 and 20 of 20; the twelve runs are release 1.0's without `hits` and with `way_off_regs` | run 20, signoff |
+| full sign-off of release 1.2 | SIGNOFF PASS, 29 checks (equiv 6 of 6 with 11,476 of 11,476 registers and 441 of 441 outputs, frozen 6 of 6, rtl, drc, routing, lvs, slack 42 of 42, electrical 13 of 13, gatesim 24 of 24 among them); release 1.0 in the same run: SIGNOFF PASS, 28 checks | run 21, `make signoff SIGNOFF_ARGS=--record` at commit f0b60be from an empty build/ |
+| own checks of release 1.2 | scan shift (16 chains, 11,472 flops), four-state, scan chains, utilization, SLVT, skew: all pass | run 21, scripts/signoff.sh |
+| setup and hold, routed and extracted, both modes | setup +12.1 ps at SS; hold +1.5 ps at FF and +9.9 ps at SS (release 1.0 of the same run: +20.3, +2.3 and +7.4 ps) | run 21, signoff `slack` |
+| slew | 0 pins over the limit at any corner; worst 312.7 ps at SS against 320 ps; `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps after the slew step (324.6 ps before it) | run 21, signoff `electrical`, build/l1d-1.2/reports/slew_step.txt |
+| skew | sign-off's clock_skew 69.1 ps; own check 70.8 ps at SS and 63.1 ps at FF against 80; the skew step moved the 177 leaf buffers of the fill-line clocks to SLVT, 75.0 to 70.8 ps at SS, against its 75.0 ps target | run 21 |
+| SLVT share | 1.20% of 57,524 cells (0.96% of cell area) | run 21, `make check-slvt` |
+| power and static drop at the virus workload (estimates) | 98.12 mW; 1.39% (9.75 mV) on VDD and 1.415% (9.91 mV) on VSS | run 21, signoff `power` and `ir` |
+| patched copy: design, bench (12 runs), coverage, mutants | pass; 99.385% of lines and 99.074% of branches, mutants 27 of 30 and 20 of 20; the twelve runs are release 1.0's without `hits` and with `way_off_regs` | run 21, signoff |
 | patched bench, every run | 38 of 39 pass; `way_off_reset_order` is a listed miss | `make eco-bench`, run 18 and `make ci` |
-| cells added, resized, removed, moved | 194 (28 flops), 3 by the repair and 1 by the slew step (`hold12484` to SLVT in place), 0, 0 | build/l1d-1.2/reports/eco.txt and slew_step.txt, run 20 |
-| route | 431 nets: the 302 changed ones and 129 held nets released (111 under or beside new or resized cells, 18 named by markers), in four rounds; the router reported 0 markers after round 4, and the route step's own check 12 on rerouted nets in three places, which sign-off's routing and drc checks do not report | run 20 |
+| cells added, resized, removed, moved | 194 (28 flops), 3 by the repair, 177 leaf buffers by the skew step and 1 by the slew step (`hold12484`), all to SLVT in place, 0, 0 | build/l1d-1.2/reports/eco.txt, 6_3_patch.txt and slew_step.txt, run 21 |
+| route | 431 nets: the 302 changed ones and 129 held nets released (111 under or beside new or resized cells, 18 named by markers), in four rounds; the router reported 0 markers after round 4, and the route step's own check 12 on rerouted nets in three places, which sign-off's routing and drc checks do not report | run 21 (the same route as run 20) |
 
 What changed from release 1.1: the request and check flops of the BIST start, the gate that holds `ls_req_ready` low while a request is decided, the refusal answered at once, the `WAY_OFF` write pulse and the staged copy of the pending value. Release 1.0's buffer `place7872` and its driver, which fed the old `bist_start` input, stay in place with no load. No cell of release 1.0 moved or went.
 
@@ -113,22 +113,22 @@ What changed from release 1.0: the register `WAY_OFF` and its crossings, the val
 
 ## Repeatability
 
-OpenROAD orders some objects by their addresses, and where its objects land depends on address randomization and on the process environment: with randomization on, two runs of the tree stage on one placement wrote databases that differ in object order, and with it off, the database still changed with one more environment variable or outside make. Every OpenROAD run of the flow therefore goes through flow/fixed_env.sh, which turns randomization off (`setarch -R`) and passes on only a fixed PATH, FLOW_HOME and the stage's own variables. The script is an input of every stage. Yosys's synthesis wrote the same netlist in every pair of builds compared (runs 14 and 15, run 17 and a second clone of its commit, run 20 and its second clone below).
+OpenROAD orders some objects by their addresses, and where its objects land depends on address randomization, on the process environment and on the lengths of the paths that a run holds, the checkout's own path among them. Every OpenROAD run of the flow therefore goes through flow/fixed_env.sh. It turns randomization off (`setarch -R`), passes on only a fixed PATH, FLOW_HOME and the stage's own variables, and runs the command in a user and mount namespace of its own (`unshare`), in which the checkout's top-level entries appear at /mnt/l1d and build/, link or folder, at /mnt/l1d/build, with /mnt/l1d as the working folder. Every run thus sees the same environment and the same paths, whatever the shell, user or checkout. The script is an input of every stage, and it needs a kernel that lets a user create such namespaces, as this machine's does. Yosys's synthesis wrote the same netlist in every pair of builds compared.
 
-In run 20, a second clone of commit d15193f, at a path 42 characters longer than the first and from a shell with one more variable of 150 characters, built from an empty build/ to global route (`make grt`). Its netlist and its floorplan, grid, global and detailed placement, tree and global-route databases are byte for byte those of run 20's own build (`cmp`), and so are its global-route reports, but for the step times. The detailed route and the stages after it were not built twice: one route takes about 1:40 hours and up to 38 GB, so two cannot run side by side on this machine. Runs 18 and 19 routed one database each, in one checkout, with the same marker counts after each iteration; whether the route repeats in another checkout or on another machine was not tested. Runs 14 to 19 ran without the fixed environment. Release 1.0's figures in five builds are:
+Run 21 (runs/21-fixed-path.rst) built both releases from an empty build/ in a clean clone of commit f0b60be at a path of 39 characters, with build/ a folder inside it, where run 20 had built in a checkout of 10 characters with build/ a link. Its netlist and its floorplan, grid, placement, tree, global-route, detailed-route, threshold-swap and final databases of release 1.0 are byte for byte those of run 20 (`cmp`), with the same marker counts after each of the router's eight iterations, and a second clone of f0b60be at a path of 10 characters, with build/ a link, built the same databases to global route beside it. Release 1.2's patched global-route and routed databases are also run 20's byte for byte; its layout differs from run 20's by the skew step's swaps. Before commit f0b60be, the tree stage on run 20's placement wrote one database in checkouts of 10 characters and another in checkouts of 39; with it, both wrote run 20's. These builds all ran on this machine; whether another machine builds the same layout was not tested. Runs 14 to 19 ran without the fixed environment, and run 20 without the fixed path. Release 1.0's figures in six builds are:
 
-| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | run 17 (26f1ebc) | run 19 (8d4142d) | run 20 (d15193f) | spread |
-|---|---|---|---|---|---|---|
-| setup at SS | +24.6 ps | +27.3 ps | +25.3 ps | +24.9 ps | +20.3 ps | 7.0 ps |
-| hold at FF | +3.3 ps | +3.0 ps | +2.5 ps | +1.8 ps | +2.3 ps | 1.5 ps |
-| hold at SS | +9.3 ps | +7.4 ps | +7.8 ps | +9.4 ps | +7.4 ps | 2.0 ps |
-| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 71.9 ps | 71.6 ps | 71.7 ps | 1.4 ps |
-| skew (own check, SS) | 76.4 ps | 75.5 ps | 77.0 ps | 76.7 ps | 76.8 ps | 1.5 ps |
-| wire | 903,565 um | 903,628 um | 903,688 um | 903,603 um | 903,681 um | 123 um |
-| static drop on VSS (estimate) | 1.42% | 1.415% | 1.415% | 1.415% | 1.415% | 0.005 points |
-| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | 7 iterations, 1:39 h | 7 iterations, 1:47 h | 8 iterations, 1:40 h | |
+| figure (sign-off) | run 14 (c8e79d0) | run 15 (63657af) | run 17 (26f1ebc) | run 19 (8d4142d) | run 20 (d15193f) | run 21 (f0b60be) | spread |
+|---|---|---|---|---|---|---|---|
+| setup at SS | +24.6 ps | +27.3 ps | +25.3 ps | +24.9 ps | +20.3 ps | +20.3 ps | 7.0 ps |
+| hold at FF | +3.3 ps | +3.0 ps | +2.5 ps | +1.8 ps | +2.3 ps | +2.3 ps | 1.5 ps |
+| hold at SS | +9.3 ps | +7.4 ps | +7.8 ps | +9.4 ps | +7.4 ps | +7.4 ps | 2.0 ps |
+| skew (sign-off's clock_skew) | 71.3 ps | 70.5 ps | 71.9 ps | 71.6 ps | 71.7 ps | 71.7 ps | 1.4 ps |
+| skew (own check, SS) | 76.4 ps | 75.5 ps | 77.0 ps | 76.7 ps | 76.8 ps | 76.8 ps | 1.5 ps |
+| wire | 903,565 um | 903,628 um | 903,688 um | 903,603 um | 903,681 um | 903,681 um | 123 um |
+| static drop on VSS (estimate) | 1.42% | 1.415% | 1.415% | 1.415% | 1.415% | 1.415% | 0.005 points |
+| detailed route | 8 iterations, 1:29 h | 5 iterations, 1:36 h | 7 iterations, 1:39 h | 7 iterations, 1:47 h | 8 iterations, 1:40 h | 8 iterations, 2:06 h | |
 
-`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. Run 17's recording run wrote runs/signoff.csv with its figures of releases 1.0 and 1.1, and run 20's recording run rewrote the rows of releases 1.0 and 1.2; a later run's record check compares with them. The targets table quotes run 17 where it says so and run 14 elsewhere; the table above shows how far builds of the same scripts differed, which matters most for setup at SS (+20.3 to +27.3 ps), hold at FF (+1.8 to +3.3 ps) and skew (75.5 to 77.0 ps against 80).
+`signoff run signoff/l1d.toml` on run 15's rebuild ended in SIGNOFF PASS with 29 checks passing, the lock check included (its clone has the locked limits beside it), and its record check matched all 21 figures of runs/signoff.csv within their 2%. Run 17's recording run wrote runs/signoff.csv with its figures of releases 1.0 and 1.1, and run 21's recording run rewrote the rows of releases 1.0 and 1.2; a later run's record check compares with them. The targets table quotes run 17 where it says so and run 14 elsewhere; the table above shows how far builds of the same scripts differed, which matters most for setup at SS (+20.3 to +27.3 ps), hold at FF (+1.8 to +3.3 ps) and skew (75.5 to 77.0 ps against 80).
 
 ## Building and testing
 
@@ -142,7 +142,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `gplace`, `place` | the flow to detailed placement, one checkpoint per stage in build/l1d/ |
 | `make cts`, `grt`, `route`, `eco`, `finish` | clock trees, global and detailed route, the ECO stage (threshold swaps on the routed database, timed as sign-off times it, no new wires), fill and GDS |
-| `make patch` | the ECO stage with new and resized cells (6_3_patch.odb): repair, a route of the changed nets with every other net held, a check of each round, SLVT swaps of late leaf buffers and reports; not yet signed off, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
+| `make patch` | the ECO stage with new and resized cells (6_3_patch.odb): repair, a route of the changed nets with every other net held, a check of each round, SLVT swaps of the fill-line clocks' leaf buffers and reports; not yet signed off, so fill and GDS start from `eco` unless `ROUTED_DB=build/l1d/6_3_patch.odb` is given |
 | `make views` | the layout and timing views in build/l1d/views/ (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the activity view and the IR maps and hot-spot lists per rail, from the tables of the full sign-off run (`make signoff` runs it) |
 | `make bench` | the 26 testbench runs in Verilator (tb/run.sh), of which sign-off takes 12 |
@@ -160,13 +160,13 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 
 ## What is open
 
-- Release 1.2's skew step moves the leaf buffers behind clk sinks later than the earliest plus 75.0 ps to SLVT, and in run 20 the skew at that step was 75.0 ps, so it made no swap. On the same routed database, the step with a target of 73 ps swapped eight leaf buffers of the fill-line clocks (74 ps: six; 72 ps: eleven), all of them fill-line leaf buffers, with the worst setup and hold unchanged (runs/20-fixed-environment.rst). A build whose layout reads a fraction of a picosecond later there swaps such buffers, and the frozen check of signoff/l1d-1.2.toml, which does not list them, then fails on its clock_tree item. Builds in the fixed environment repeat to global route in two checkouts; a second detailed route and ECO in another checkout or on another machine were not run.
+- Release 1.2's skew step moves every leaf buffer of the fill-line clocks to SLVT, in every build, so that what it swaps does not hang on a measure; in run 21 they are 177 BUFx8 cells, which take the skew at SS from 75.0 to 70.8 ps with the worst slacks unchanged and raise the SLVT share from 0.90% to 1.20% of cells. It fails, and the ECO with it, if the skew at SS stays above 75.0 ps after the swaps. The layout repeated byte for byte through release 1.0's final database in checkouts at two paths (runs 20 and 21); a build on another machine was not run here, and a machine whose kernel does not let a user create a user and mount namespace stops the flow at its first OpenROAD run (flow/fixed_env.sh).
 - `place7872` and its driver `_74414_` stay in release 1.2 with no load, since the patch removes none of release 1.0's cells; they cost area and leakage and do nothing.
-- The slew step leaves `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps against 320 ps at SS in run 20 (324.6 ps before it; run 19: 316.9 ps after it). The new flop joined scan chain 11 151.7 um from its predecessor (eco/way_disable.tcl joins a chain that is shortest at that point, not the nearest), and the ECO's repair does not see the routed wire. A shorter scan hookup would need the ECO to run again.
-- In run 20, release 1.2's route step ended with 12 markers of its own check in three places (end-of-line and spacing on M2 and M4, on `clknet_2_0_0_u_pipe.g_park\[5\].entry_clk`, `net10378` and `net8568`; run 19: 16 in four places), where the router reported none after its last round, and sign-off's routing check counts 0 rule violations and its drc check passes. As for release 1.1's five, which one is right was not settled (runs/20-fixed-environment.rst).
+- The slew step leaves `u_apb_regs.way_off_seen$_DFF_P_/SI` at 307.3 ps against 320 ps at SS in runs 20 and 21 (324.6 ps before it; run 19: 316.9 ps after it). The new flop joined scan chain 11 151.7 um from its predecessor (eco/way_disable.tcl joins a chain that is shortest at that point, not the nearest), and the ECO's repair does not see the routed wire. A shorter scan hookup would need the ECO to run again.
+- In runs 20 and 21, release 1.2's route step ended with 12 markers of its own check in three places (end-of-line and spacing on M2 and M4, on `clknet_2_0_0_u_pipe.g_park\[5\].entry_clk`, `net10378` and `net8568`; run 19: 16 in four places), where the router reported none after its last round, and sign-off's routing check counts 0 rule violations and its drc check passes. As for release 1.1's five, which one is right was not settled (runs/20-fixed-environment.rst).
 - Release 1.2's patched copy passes signoff's design, bench, coverage and mutant checks with its twelve runs (99.385% of lines, 99.074% of branches, mutants 27 of 30 and 20 of 20) and `make eco-bench` (38 of 39 runs, `way_off_reset_order` the listed miss), in run 18. Its bench check reads a hit latency of 6 cycles, because `hits` left the twelve runs and `replay` measures the hits held behind a replay.
 - In the four lock-order runs, `apb_pslverr` was 0 at every timing tried, on both RTLs, because the `pclk` copy of `LOCKED` always lagged there. The checks of a refused write in those runs have therefore not run; `way_off_refused` and `reset_core` cover refusal while `LOCKED` reads 1.
-- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14, +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), +1.8 ps after 24 swaps in run 19 and +2.3 ps after 23 swaps in run 20 (release 1.2 of that run: +1.5 ps, on a scan path into a new flop), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14, 77.0 ps in run 17 and 76.8 ps in run 20, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
+- Margins are small. Hold at FF is +3.3 ps after the ECO stage's 25 threshold swaps in run 14, +2.5 ps after its 27 swaps in run 17's rebuild (release 1.1 of that run: +2.8 ps), +1.8 ps after 24 swaps in run 19 and +2.3 ps after 23 swaps in runs 20 and 21 (release 1.2 of those runs: +1.5 ps, on a scan path into a new flop), and a top's flat timing may read it some picoseconds worse. Core-domain skew is 76.4 ps at SS in run 14, 77.0 ps in run 17 and 76.8 ps in runs 20 and 21, against 80 ps. The tree builder leaves a spread of about 55 ps within gated and within ungated branches, which nine changes to the branch balance and the builder's settings did not narrow (runs/10-closure.rst, section Clock tree), and `bist_mismatch[11]` sits 120 um from the nearest ungated tree net, in the south-east corner.
 - The macro hookup misses its 20 ps lead by up to 42 ps (`u_tag3` 22.3 ps after its drivers), because no tree net of the wanted arrival lies within 100 um of some macros.
 - The global-route setting that keeps M2 and M3 spare halved the detailed route (1:29 against 3:15 hours) on this one route, and cost setup at global route (+4.6 ps against +11.5 ps), which the ECO stage made up with 14 SLVT swaps.
 - The tree stage's move of a trunk flop to a nearby leaf net found no leaf net near enough in time on run 14's placement, so the four trunk flops were given buffers and that branch has not run.
@@ -174,7 +174,7 @@ The sign-off is `make signoff`. It builds every stage to the GDS, the ECO stage 
 - The line-buffer and way-mux units sit by their macros and spines, and the bundle of about 200 um along the mid channel is the L2 request and credit wires between the east ports and the tags and pipe in the west (runs/09-outline.rst, section Data flow). The largest group of wires, data macro outputs to the way muxes (26% of wire length), is set by the macro rows and is left open.
 - The activity view reads 0.045 toggles per flop per cycle on clk over the virus run's measured phase, so the virus workload is mild on flops, and its power by group (93.4 mW) leaves out 4.61 mW that sign-off's power table gives the macro instances as switching power on their pins, which sign-off's 98.1 mW includes. Sign-off's power covers only the virus run's measured phase (from `virus_start_ns` to `virus_end_ns`).
 - DRC ran on 134 of the die's 667 windows, the ones that sign-off draws, and the macros are black boxes with only their LEF pins.
-- Release 1.1's route reroutes held nets besides the 223 changed ones (80 in run 16, 85 in run 17), and release 1.2's 129 besides its 302 (run 20), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
+- Release 1.1's route reroutes held nets besides the 223 changed ones (80 in run 16, 85 in run 17), and release 1.2's 129 besides its 302 (runs 20 and 21), so the rule that only changed nets are routed again is not met; the leaf clock nets that take the new flops are routed whole, where the plan keeps their old wires and adds a branch (W4). The 13 new `pclk` flops all joined the one `pclk` chain (87 to 100 flops); the core chains stay within one flop of each other.
 - In run 17, release 1.1's route step ended with 5 markers of its own check (`drt::check_drc` around the rerouted nets) in one place on M2: a corner spacing between two rerouted nets and four end-of-line and spacing markers of one new net, `eco_net_89`. The router reported none after rounds 3 and 4, and sign-off's routing check counts 0 rule violations and its drc check passes; which one is right was not settled (runs/17-from-empty.rst, section Release 1.1's ECO).
 - The detailed route was not run twice on one database in two checkouts, so whether it repeats outside one checkout at its pinned thread count is not known (section Repeatability).
 - In release 1.1, a core reset asserted within about 20 ns of the release of `presetn` alone counts as a reset of both domains and turns every way on (Interface chapter, section Resets). The bench run `way_off_reset_order` fails on it and is listed in the patched bench's tb/pending.
